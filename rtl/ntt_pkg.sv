@@ -13,9 +13,9 @@ package ntt_pkg;
   localparam logic [63:0] P = 64'hFFFF_FFFF_0000_0001;
 
   // Unit latencies in clk cycles
-  localparam int GL_MUL_LATENCY = 8;
+  localparam int GL_MUL_LATENCY = (MUL_CYCLES == 1) ? 6 : 7;
   localparam int R8_LATENCY     = 4;
-  localparam int POW8_LATENCY   = 2;
+  localparam int POW8_LATENCY   = 3;
 
   // Partition boundary
   localparam int EGR_LATENCY = 3;
