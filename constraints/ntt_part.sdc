@@ -1,0 +1,96 @@
+# ============================================================================
+# ntt_part.sdc - partition constraints by mode
+# ============================================================================
+
+# Times in ps and loads in fF, as in the kit's Liberty
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift bist flow}} {
+    error "ntt_part.sdc: unknown mode '$mode'"
+}
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+# The spine's gated clock arrives on clk, and in shift it carries tclk
+if {$mode eq "shift"} {
+    create_clock -name tclk -period 10000 [get_ports clk]
+    set port_clock tclk
+} else {
+    create_clock -name clk -period 714 [get_ports clk]
+    set port_clock clk
+}
+set_clock_uncertainty -setup 21 [get_clocks $port_clock]
+set_clock_uncertainty -hold  10 [get_clocks $port_clock]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The macros have a typical view only, so they get 10% in place of 5%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+if {$mode in {func bist}} {
+    # Functional modes: no scan, arrays enabled
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional modes: clock gates follow their functional enables
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+if {$mode eq "shift"} {
+    # Shift: macro enables forced low
+    set_case_analysis 1 [get_ports test_mode]
+    # Shift: every clock gate open and every flop on its chain
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+if {$mode eq "bist"} {
+    set bist_select [get_pins -of_objects [get_cells u_mbist/bist_sel_q_reg] -filter "direction == output"]
+    # BIST owns the macros: the registered select is held so that only the March paths to the macros are timed
+    set_case_analysis 1 $bist_select
+}
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+set data_inputs  [get_ports {rst_n ing_* egr_req* twd_* bist_sel bist_start test_mode scan_en scan_in*}]
+set data_outputs [get_ports {egr_valid* egr_data* sts_* bist_done bist_fail* scan_out*}]
+
+# Drivers and loads
+# Views for the top are written with SDC_DRIVERS=0, because a driving cell on clk
+# would be counted into every arc of the partition's timing model.
+if {![info exists ::env(SDC_DRIVERS)] || $::env(SDC_DRIVERS) ne "0"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+}
+set_load 10 $data_outputs
+
+# Boundary budgets
+# Every input is registered at the boundary and every output leaves a flop, so
+# the partition needs only a pin route, a buffer and a setup or clock-to-output
+# on its side. It keeps 714 - 21 - 450 = 243 ps for that, and the spine gets
+# 450 ps on each side for the broadcast and collection wiring along its 340 um.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $port_clock]
+
+if {$mode eq "shift"} {
+    set input_budget  3000
+    set output_budget 3000
+} else {
+    set input_budget  450
+    set output_budget 450
+}
+
+set_input_delay  {*}$outside -max $input_budget  $data_inputs
+set_input_delay  {*}$outside -min 0              $data_inputs
+set_output_delay {*}$outside -max $output_budget $data_outputs
+set_output_delay {*}$outside -min 0              $data_outputs
