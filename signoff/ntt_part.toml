@@ -1,0 +1,58 @@
+# ============================================================================
+# ntt_part.toml - partition sign-off configuration
+# ============================================================================
+
+include = "signoff/ntt_part.limits.toml"
+design  = "designs/ntt_part.json"
+
+[files]
+synth = "build/ntt_part/1_synth.v"
+def   = "build/ntt_part/6_final.def"
+gds   = "build/ntt_part/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ntt_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ntt_part.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/ntt_part.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted in layout; the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "each chain ends on a lockup latch, because it continues in the spine on another clock branch"
