@@ -1,0 +1,74 @@
+# ============================================================================
+# ci.mk - continuous integration targets
+# ============================================================================
+
+CI_OUT       := build/ci
+CI_THREADS   := 4
+CI_LEVELS    := ntt_part ntt_top
+CI_FUNCTION  := lock,design,bench
+CI_FLOW_GOAL ?= all
+PENDING      := signoff/pending
+
+.PHONY: ci ci-clean $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-flow-$(level) ci-early-$(level) ci-floorplan-$(level))
+
+# Each step records pass, open or fail and never stops the others. A failure
+# that signoff/pending lists under the step's key is open; a listed step that
+# passes fails, so that its row is removed.
+define ci_step
+	@mkdir -p $(CI_OUT)/logs $(CI_OUT)/results
+	@log=$(CI_OUT)/logs/$(subst /,_,$(1)).log; \
+	if $(2) > $$log 2>&1; then result=pass; else result=fail; fi; \
+	tail -n 12 $$log; \
+	if grep -q '^$(1)[[:space:]]' $(PENDING) 2>/dev/null; then \
+	    if [ $$result = pass ]; then result=fail; echo "FAIL $(1): passes, so its pending row must go"; \
+	    else result=open; echo "OPEN $(1): $$(grep '^$(1)[[:space:]]' $(PENDING) | head -n 1 | sed 's/^[^[:space:]]*[[:space:]]*//')"; fi; \
+	else \
+	    if [ $$result = pass ]; then echo "PASS $(1)"; else echo "FAIL $(1) (log $$log)"; fi; \
+	fi; \
+	echo $$result > $(CI_OUT)/results/$(subst /,_,$(1))
+endef
+
+ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) \
+    $(foreach level,$(CI_LEVELS),ci-flow-$(level)) \
+    $(foreach level,$(CI_LEVELS),ci-early-$(level)) \
+    $(foreach level,$(CI_LEVELS),ci-floorplan-$(level))
+	@passed=$$(grep -lx 'pass\|open' $(CI_OUT)/results/* | wc -l); \
+	failed=$$(grep -lx fail $(CI_OUT)/results/* | wc -l); \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-clean:
+	rm -rf $(CI_OUT)
+
+# ----------------------------------------------------------------------------
+# Sources and bench
+# ----------------------------------------------------------------------------
+
+ci-bench-%:
+	$(call ci_step,ci/function/$*,signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/function_$*)
+
+# ----------------------------------------------------------------------------
+# Layout at full size, as far as each level goes
+# ----------------------------------------------------------------------------
+
+ci-flow-%:
+	$(call ci_step,ci/flow/$*,$(MAKE) --no-print-directory BLOCK=$* THREADS=$(CI_THREADS) $(CI_FLOW_GOAL))
+
+ci-flow-ntt_top: ci-flow-ntt_part
+
+# ----------------------------------------------------------------------------
+# Constraints on the placed layout, or on the netlist of a level not placed
+# ----------------------------------------------------------------------------
+
+ci_early_input = $(firstword $(wildcard build/$(1)/3_place.def build/$(1)/1_synth.v) build/$(1)/3_place.def)
+
+ci-early-%: ci-flow-%
+	$(call ci_step,ci/early/$*,signoff run signoff/$*.toml --early $(call ci_early_input,$*) -j $(CI_THREADS) --out $(CI_OUT)/early_$*)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+ci-floorplan-%: ci-flow-%
+	$(call ci_step,ci/floorplan/$*,python3 scripts/check_floorplan.py $* build/$*/3_place.def \
+	    --settings flow/$*/setup.mk --settings flow/$*/floorplan.tcl $(if $(filter ntt_top,$*),--lef build/ntt_part/views/ntt_part.lef))
