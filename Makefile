@@ -1,0 +1,128 @@
+# ============================================================================
+# Makefile - synthesis, layout and hand-off views
+# ============================================================================
+
+BLOCK   ?= ntt_part
+THREADS ?= 4
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT       := $(FLOW_HOME)/platforms/asap7
+BUILD     := build/$(BLOCK)
+BLOCK_DIR := flow/$(BLOCK)
+STAMP     := python3 flow/lib/stamp.py
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all synth floorplan place views picture record clean-block FORCE
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+VT_FLAVORS := RVT LVT SLVT
+KIT_LIBS   := $(KIT)/lib/NLDM
+
+# Cell libraries of one corner (SS, TT or FF) in every flavor, RVT first
+cell_libs = $(foreach vt,$(VT_FLAVORS), \
+    $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+export KIT_DIR  := $(KIT)
+
+# ----------------------------------------------------------------------------
+# Block settings and tools
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+include $(BLOCK_DIR)/setup.mk
+
+# The macros have a typical view only, which serves every corner.
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef) $(BLOCK_LEFS)
+MACRO_LIBS        := $(foreach macro,$(MACROS),$(KIT_LIBS)/$(macro).lib)
+export SLOW_LIBS  := $(call cell_libs,SS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+export TYP_LIBS   := $(call cell_libs,TT) $(MACRO_LIBS) $(BLOCK_TYP_LIBS)
+export FAST_LIBS  := $(call cell_libs,FF) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
+SYNTH_LIBS        := $(SLOW_LIBS)
+
+# Constraints fall back to a scratch clock until the block's own file exists.
+SDC_HELPER_DIR := /opt/signoff
+ifneq ($(wildcard constraints/$(TOP).sdc),)
+SDC := constraints/$(TOP).sdc
+else
+SDC := $(BUILD)/scratch.sdc
+endif
+
+export BLOCK TOP THREADS BLOCK_DIR SDC SDC_HELPER_DIR VIEW_STAGE
+export BUILD_DIR := $(BUILD)
+export SIGNOFF_MODE := flow
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+all: place views picture
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place:     $(BUILD)/3_place.odb
+views:     $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+picture:   $(BUILD)/$(TOP)_placed.png
+
+$(BUILD)/logs $(BUILD)/reports $(BUILD)/views:
+	mkdir -p $@
+
+$(BUILD)/scratch.sdc: flow/lib/scratch_sdc.tcl | $(BUILD)/logs
+	tclsh flow/lib/scratch_sdc.tcl $(SCRATCH_PERIOD) > $@
+
+# Each key holds the content of a stage's inputs and is rewritten only when
+# that content changes, so a stage reruns exactly when its inputs change.
+$(BUILD)/1_synth.key: $(SDC) FORCE | $(BUILD)/logs $(BUILD)/reports
+	@$(STAMP) $@ $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) \
+	    --set "libs=$(notdir $(SYNTH_LIBS))" --set "dont_use=$(SYNTH_DONT_USE)" \
+	    --set "clock_gate=$(SYNTH_CLOCK_GATE)"
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.key
+	rm -rf $(BUILD)/1_synth.stages $(BUILD)/1_synth.hints
+	$(call synth_recipe,$@)
+	python3 flow/lib/metrics.py synth $(BUILD)
+
+$(BUILD)/2_floorplan.key: $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(SDC) $(FLOORPLAN_SCRIPTS) --set "$(FLOORPLAN_SETTINGS)"
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
+	$(LAYOUT) -log $(BUILD)/logs/2_floorplan.log flow/lib/floorplan.tcl
+
+$(BUILD)/3_place.key: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(SDC) $(PLACE_SCRIPTS) --set "$(PLACE_SETTINGS)"
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.key
+	$(LAYOUT) -log $(BUILD)/logs/3_place.log flow/lib/place.tcl
+
+# The placed DEF is written with the database.
+$(BUILD)/3_place.def: $(BUILD)/3_place.odb
+
+# Timing views, one corner a session
+$(BUILD)/views/$(TOP).lef: $(BUILD)/$(VIEW_STAGE).odb flow/lib/abstract.tcl | $(BUILD)/views
+	VIEW_CORNER=none $(LAYOUT) -log $(BUILD)/logs/views_lef.log flow/lib/abstract.tcl
+
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/$(VIEW_STAGE).odb $(SDC) flow/lib/abstract.tcl | $(BUILD)/views
+	VIEW_CORNER=$* SDC_DRIVERS=0 $(LAYOUT) -log $(BUILD)/logs/views_$*.log flow/lib/abstract.tcl
+
+$(BUILD)/$(TOP)_placed.png: $(BUILD)/3_place.def flow/lib/picture.tcl
+	PICTURE_DEF=$< PICTURE_OUT=$@ $(VIEW) -log $(BUILD)/logs/picture.log flow/lib/picture.tcl
+
+# Adds the furthest stage's figures to the table of runs
+record:
+	python3 flow/lib/metrics.py record $(BUILD) $(RUN) --note "$(NOTE)"
+
+clean-block:
+	rm -rf $(BUILD)
+
+FORCE:
+
+-include flow/ci.mk

@@ -1,0 +1,58 @@
+# ============================================================================
+# floorplan.tcl - outline, macros, pins, taps, grid and scan cells
+# ============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/macros.tcl
+source flow/lib/pins.tcl
+source flow/lib/taps.tcl
+source flow/lib/scan.tcl
+source flow/lib/power.tcl
+
+read_technology
+read_corners slow
+read_verilog $build/1_synth.v
+link_design $top
+read_constraints
+run_hook setup
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The width is a whole number of sites and M7 tracks, and the height of rows
+# and M4 tracks, so that mirrored copies keep pins and straps on track.
+set site_name [env_value PLACE_SITE asap7sc7p5t]
+set width  [snap $::env(CORE_WIDTH) 1.728]
+set height [snap $::env(CORE_HEIGHT) 2.16]
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $width $height] \
+    -core_area [list 0 0 $width $height]
+source $::env(KIT_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+puts [format "Outline %.3f x %.3f um" $width $height]
+
+# ----------------------------------------------------------------------------
+# Macros, blockages and pins of the block
+# ----------------------------------------------------------------------------
+
+source $block_dir/floorplan.tcl
+check_macros_placed
+check_pins_placed
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+
+insert_taps TAPCELL_ASAP7_75t_R $::env(TAP_DISTANCE) $macro_halo_x $macro_halo_y
+source $block_dir/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+scan_swap_flops scan_en
+connect_gate_test_enables scan_en
+
+save_stage 2_floorplan
+report_stage 2_floorplan

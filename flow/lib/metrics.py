@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+# ============================================================================
+# metrics.py - stage figures and the table of runs
+# ============================================================================
+
+import argparse
+import csv
+import json
+import pathlib
+import re
+import sys
+
+STAGES = ["synth", "2_floorplan", "3_place", "4_cts", "5_route"]
+
+COLUMNS = ["run", "block", "stage", "wns_ps", "tns_ps", "hold_ps", "overflow",
+           "drc", "cell_area_um2", "cells", "utilization", "slvt_share", "note"]
+
+
+def synth_figures(build):
+    """Figures of the synthesis reports, as the layout stages write theirs."""
+    reports = build / "reports" / "synth"
+    results = (reports / "results.rpt").read_text()
+    figures = {}
+    for key, pattern in [("cells", r"^cells (\d+)"),
+                         ("registers", r"^registers (\d+)"),
+                         ("cell_area_um2", r"^area ([\d.]+)"),
+                         ("setup_wns_ps", r"^worst slack (-?[\d.]+)"),
+                         ("setup_tns_ps", r"^total negative slack (-?[\d.]+)")]:
+        match = re.search(pattern, results, re.MULTILINE)
+        if not match:
+            sys.exit(f"metrics.py: no '{key}' in {reports / 'results.rpt'}")
+        figures[key] = float(match.group(1))
+
+    slvt = 0
+    counted = 0
+    for line in (reports / "cells.rpt").read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 3 and fields[2].endswith(("_R", "_L", "_SL")):
+            counted += int(fields[0])
+            if fields[2].endswith("_SL"):
+                slvt += int(fields[0])
+    figures["slvt_share"] = round(slvt / counted, 4) if counted else 0.0
+    (build / "reports" / "synth.json").write_text(json.dumps(figures, indent=2) + "\n")
+    print(f"metrics.py: synthesis {figures}")
+
+
+def record(build, run, note):
+    """Append the furthest stage's figures to runs/runs.csv."""
+    reached = None
+    for stage in STAGES:
+        path = build / "reports" / f"{stage}.json"
+        if path.is_file():
+            reached = stage
+            figures = json.loads(path.read_text())
+    if reached is None:
+        sys.exit(f"metrics.py: no stage figures under {build}")
+
+    row = {
+        "run": run,
+        "block": build.name,
+        "stage": reached,
+        "wns_ps": figures.get("setup_wns_ps", ""),
+        "tns_ps": figures.get("setup_tns_ps", ""),
+        "hold_ps": figures.get("hold_wns_ps", ""),
+        "overflow": figures.get("overflow", ""),
+        "drc": figures.get("drc", ""),
+        "cell_area_um2": figures.get("cell_area_um2", ""),
+        "cells": int(figures["cells"]) if "cells" in figures else "",
+        "utilization": figures.get("utilization", ""),
+        "slvt_share": figures.get("slvt_share", ""),
+        "note": note,
+    }
+    table = pathlib.Path("runs/runs.csv")
+    new = not table.is_file()
+    with table.open("a", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=COLUMNS)
+        if new:
+            writer.writeheader()
+        writer.writerow(row)
+    print(f"metrics.py: {table} gained {row}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    synth = commands.add_parser("synth")
+    synth.add_argument("build", type=pathlib.Path)
+    row = commands.add_parser("record")
+    row.add_argument("build", type=pathlib.Path)
+    row.add_argument("run")
+    row.add_argument("--note", default="")
+    args = parser.parse_args()
+
+    if args.command == "synth":
+        synth_figures(args.build)
+    else:
+        record(args.build, args.run, args.note)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,40 @@
+# ============================================================================
+# pdn.tcl - partition power grid and supply pins
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid: M1 and M2 rails, M5 and M6 straps
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Macros: their M4 supply bars join the M5 straps that cross them
+define_pdn_grid -name macros -macro -default -voltage_domains CORE \
+    -orient {R0 MX MY R180} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------------
+
+# The top's M7 straps, 0.544 um wide, cross every partition at these x
+# positions: VDD on the centre line and every 10.8 um from it, VSS halfway
+# between. The set is the same in mirrored copies.
+set m7_pitch 10.8
+set m7_width 0.544
+add_crossing_pins VDD M6 [mirrored_positions [expr {$width / 2}] 0.0 $m7_pitch 1.0 [expr {$width - 1.0}]] $m7_width
+add_crossing_pins VSS M6 [mirrored_positions [expr {$width / 2}] [expr {$m7_pitch / 2}] $m7_pitch 1.0 [expr {$width - 1.0}]] $m7_width

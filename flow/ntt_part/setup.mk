@@ -1,0 +1,45 @@
+# ============================================================================
+# setup.mk - partition sources, outline and stage settings
+# ============================================================================
+
+TOP       := ntt_part
+RTL_FILES := rtl/ntt_pkg.sv $(filter-out rtl/ntt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACROS    := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+
+SCRATCH_PERIOD   := 714
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_WIDTH    := 185
+export CORE_HEIGHT   := 151
+export SIGNAL_LAYERS := M2-M6
+export CLOCK_LAYERS  := M4-M6
+export PIN_LAYERS    := M4 M6
+export TAP_DISTANCE  := 25
+export SCAN_CHAINS   := 4
+
+FLOORPLAN_SCRIPTS  := flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/macros.tcl \
+                      flow/lib/pins.tcl flow/lib/taps.tcl flow/lib/scan.tcl flow/lib/power.tcl \
+                      $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) \
+                      $(PIN_LAYERS) $(TAP_DISTANCE) $(SCAN_CHAINS)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY := 0.70
+
+PLACE_SCRIPTS  := flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl \
+                  $(BLOCK_DIR)/place.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+PLACE_SETTINGS := $(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+
+VIEW_STAGE   := 3_place
+VIEW_CORNERS := slow typ fast
