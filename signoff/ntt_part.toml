@@ -27,6 +27,32 @@ name = "bist"
 sdc  = ["constraints/ntt_part.sdc"]
 
 # ============================================================================
+# Boundary budgets
+# ============================================================================
+
+# The spine keeps 450 ps of each cycle on both sides of the boundary
+[[timing.port]]
+name      = "*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.clock]]
+name           = "tclk"
+modes          = ["shift"]
+uncertainty_ns = [0.010, 0.021]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
