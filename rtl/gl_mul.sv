@@ -23,7 +23,8 @@ module gl_mul (
   localparam int ROW_WIDTH   = 2 * ROWS + 66;
   localparam int SHIFT       = (MUL_CYCLES == 1) ? 0 : 2 * LOW_DIGITS;
   localparam int WIDTH       = SHIFT + ROW_WIDTH;
-  localparam int SPLIT       = 8;
+  localparam int GROUP_ROWS  = 9;
+  localparam int GROUPS      = (ROWS + GROUP_ROWS - 1) / GROUP_ROWS;
   localparam int FEEDBACK    = (MUL_CYCLES == 1) ? 0 : 2;
 
   // Row bias
@@ -153,13 +154,10 @@ module gl_mul (
   end
 
   // ==========================================================================
-  // Partial products and first tree stage
+  // Partial products
   // ==========================================================================
-  logic [ROWS:0][ROW_WIDTH-1:0]  rows;
-  logic [SPLIT-1:0][ROW_WIDTH-1:0] first;
-  logic                          first_valid_q;
-  logic                          first_low_q;
-  logic [SPLIT-1:0][ROW_WIDTH-1:0] first_q;
+  logic [ROWS-1:0][ROW_WIDTH-1:0] rows;
+  logic                           last_negative;
 
   for (genvar j = 0; j < ROWS; j++) begin : g_partial
     logic [64:0] magnitude;
@@ -177,17 +175,52 @@ module gl_mul (
       assign rows[j] = (ROW_WIDTH'(biased) << (2 * j)) | (ROW_WIDTH'(row_negative[j-1]) << (2 * j - 2));
     end
   end
-  assign rows[ROWS] = ROW_WIDTH'(row_negative[ROWS-1]) << (2 * ROWS - 2);
 
-  csa_tree #(
-    .OPERANDS (ROWS + 1),
-    .RESULTS  (SPLIT),
-    .WIDTH    (ROW_WIDTH),
-    .WRAP     (1'b0)
-  ) u_first_tree (
-    .operand (rows),
-    .result  (first)
-  );
+  // Only the low pass of the two-cycle array can negate the last row
+  assign last_negative = row_negative[ROWS-1];
+
+  // ==========================================================================
+  // First tree stage
+  // ==========================================================================
+  // Nine rows at a time reduce in four full-adder levels. Each group keeps
+  // only its own span, which saves about a third of the stage registers.
+  logic [2*GROUPS-1:0][ROW_WIDTH-1:0] group_vector;
+  logic                               first_valid_q;
+  logic                               first_low_q;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int FIRST = GROUP_ROWS * g;
+    localparam int COUNT = (ROWS - FIRST < GROUP_ROWS) ? ROWS - FIRST : GROUP_ROWS;
+    localparam int BASE  = (g == 0) ? 0 : 2 * FIRST - 2;
+    localparam int SPAN  = 2 * FIRST - BASE + 2 * COUNT + 65;
+
+    logic [COUNT-1:0][SPAN-1:0] operand;
+    logic [1:0][SPAN-1:0]       result;
+    logic [1:0][SPAN-1:0]       result_q;
+
+    for (genvar i = 0; i < COUNT; i++) begin : g_operand
+      assign operand[i] = SPAN'(rows[FIRST+i] >> BASE);
+    end
+
+    csa_tree #(
+      .OPERANDS (COUNT),
+      .RESULTS  (2),
+      .WIDTH    (SPAN),
+      .WRAP     (1'b0)
+    ) u_tree (
+      .operand (operand),
+      .result  (result)
+    );
+
+    always_ff @(posedge clk) begin
+      if (tree_valid) begin
+        result_q <= result;
+      end
+    end
+
+    assign group_vector[2*g] = ROW_WIDTH'(result_q[0]) << BASE;
+    assign group_vector[2*g+1] = ROW_WIDTH'(result_q[1]) << BASE;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,33 +232,43 @@ module gl_mul (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tree_valid) begin
-      first_q <= first;
-    end
-  end
-
   // ==========================================================================
   // Second tree stage
   // ==========================================================================
-  logic [SPLIT+FEEDBACK-1:0][WIDTH-1:0] second_operand;
-  logic [1:0][WIDTH-1:0]                second;
-  logic                                 second_valid_q;
-  logic [1:0][WIDTH-1:0]                second_q;
+  logic [2*GROUPS+FEEDBACK-1:0][WIDTH-1:0] second_operand;
+  logic [1:0][WIDTH-1:0]                   second;
+  logic                                    second_valid_q;
+  logic [1:0][WIDTH-1:0]                   second_q;
 
-  for (genvar k = 0; k < SPLIT; k++) begin : g_second_operand
-    assign second_operand[k] = WIDTH'(first_q[k]);
+  for (genvar k = 0; k < 2 * GROUPS; k++) begin : g_second_operand
+    assign second_operand[k] = WIDTH'(group_vector[k]);
   end
 
-  // The high pass result waits in the stage register and joins the low pass
+  // The high pass result waits in the stage register and joins the low
+  // pass. The +1 of a negated last row fits below the shifted high pass.
   if (MUL_CYCLES != 1) begin : g_feedback
-    for (genvar k = 0; k < 2; k++) begin : g_vector
-      assign second_operand[SPLIT+k] = (second_q[k] << SHIFT) & {WIDTH{first_low_q}};
+    logic [WIDTH-1:0] carry_in;
+
+    if (ROWS == LOW_DIGITS) begin : g_last_row
+      logic last_negative_q;
+
+      always_ff @(posedge clk) begin
+        if (tree_valid) begin
+          last_negative_q <= last_negative;
+        end
+      end
+
+      assign carry_in = WIDTH'(last_negative_q) << (2 * ROWS - 2);
+    end else begin : g_no_last_row
+      assign carry_in = '0;
     end
+
+    assign second_operand[2*GROUPS] = ((second_q[0] << SHIFT) | carry_in) & {WIDTH{first_low_q}};
+    assign second_operand[2*GROUPS+1] = (second_q[1] << SHIFT) & {WIDTH{first_low_q}};
   end
 
   csa_tree #(
-    .OPERANDS (SPLIT + FEEDBACK),
+    .OPERANDS (2 * GROUPS + FEEDBACK),
     .RESULTS  (2),
     .WIDTH    (WIDTH),
     .WRAP     (1'b0)
