@@ -148,7 +148,7 @@ Bit             Meaning
 JOB_BUSY        from the completion of an accepted JOB_START until the job is done
 BIST_BUSY       from the completion of an accepted BIST_START until the BIST select
                 is released
-BIST_PASS       all 60 macros passed, valid once BIST_DONE is set
+BIST_PASS       all 60 macros passed, valid after a BIST has finished
 CLK_IN_RESET    the clk side is in reset
 ENGINE_IDLE     no input credit outstanding, every result sent, every partition idle
 ==============  ===============================================================

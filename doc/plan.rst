@@ -38,9 +38,7 @@ Placed cells                   about 336,000
 =============================  ==========================================
 
 Ports, link protocol, register map and the outcome of every collision at the
-ports are given in the Ornanse-NTT Interface Specification. This document
-gives the architecture, the floorplan, the clocking and the derivation of the
-main sizes and margins.
+ports are given in the Ornanse-NTT Interface Specification.
 
 ===============
 2  Arithmetic
@@ -293,9 +291,9 @@ most 64 outstanding.
 Four consecutive rows form an epoch (epoch = c / 4), held in one twiddle bank
 at row c mod 4. The bank toggles at every new epoch of the job, also across
 passes, and the first epoch of a job uses bank 0. Epoch e is written only into
-partitions that will receive one of its columns. Epoch e + 1 is written into
-the other bank once every column dealt against that bank has been written back,
-as counted by ``sts_col_done``.
+partitions that will receive one of its columns. Epoch e + 1 goes into the
+bank of epoch e - 1, and is written once every column dealt against that bank
+has been written back, as counted by ``sts_col_done``.
 
 The generator keeps eight seeds w^(cj), j = 0 to 7, and a step w^(8c). At the
 start of a pass it forms the factors w^2 to w^8 with seven products. A row then
