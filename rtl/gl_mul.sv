@@ -131,6 +131,9 @@ module gl_mul (
       end
     end
 
+    // The array is busy for two cycles, so the caller spaces its inputs
+    assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && input_valid_q));
+
     assign tree_valid = input_valid_q | low_pass_q;
     assign low_pass = low_pass_q;
     assign all_two = {1'b0, two_q};
