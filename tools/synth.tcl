@@ -24,8 +24,9 @@ foreach lib [env_words SYNTH_LIBS] {
 set_dont_use [env_words SYNTH_DONT_USE]
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 
-# Sources
-read_rtl -top $top {*}[env_words SYNTH_RTL]
+# Sources: the packages and the top, and every other module from its own
+# file in the source folder
+read_rtl -top $top -library_dir $::env(SYNTH_RTL_DIR) {*}[env_words SYNTH_RTL]
 
 # Register rules for equivalence and sign-off
 set_register_policy keep
