@@ -13,7 +13,7 @@ STAMP     := python3 flow/lib/stamp.py
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place views picture record clean-block FORCE
+.PHONY: all synth floorplan place views picture script record clean-block FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -82,7 +82,7 @@ $(BUILD)/scratch.sdc: flow/lib/scratch_sdc.tcl | $(BUILD)/logs
 # Each key holds the content of a stage's inputs and is rewritten only when
 # that content changes, so a stage reruns exactly when its inputs change.
 $(BUILD)/1_synth.key: $(SDC) FORCE | $(BUILD)/logs $(BUILD)/reports
-	@$(STAMP) $@ $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) \
+	@$(STAMP) $@ $(RTL_FILES) $(RTL_KEYS) $(SDC) $(SYNTH_SCRIPT) \
 	    --set "libs=$(notdir $(SYNTH_LIBS))" --set "dont_use=$(SYNTH_DONT_USE)" \
 	    --set "clock_gate=$(SYNTH_CLOCK_GATE)"
 
@@ -115,6 +115,10 @@ $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/$(VIEW_STAGE).odb $(SDC) flow/lib/abstract
 
 $(BUILD)/$(TOP)_placed.png: $(BUILD)/3_place.def flow/lib/picture.tcl
 	PICTURE_DEF=$< PICTURE_OUT=$@ $(VIEW) -log $(BUILD)/logs/picture.log flow/lib/picture.tcl
+
+# Runs any script in a layout session with the flow's settings
+script:
+	$(LAYOUT) $(SCRIPT)
 
 # Adds the furthest stage's figures to the table of runs
 record:

@@ -3,7 +3,9 @@
 # ============================================================================
 
 TOP       := ntt_part
-RTL_FILES := rtl/ntt_pkg.sv $(filter-out rtl/ntt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR   := rtl
+RTL_FILES := rtl/ntt_pkg.sv rtl/$(TOP).sv
+RTL_KEYS  := $(sort $(wildcard $(RTL_DIR)/*.sv))
 MACROS    := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 
 SCRATCH_PERIOD   := 714
