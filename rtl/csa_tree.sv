@@ -38,48 +38,49 @@ module csa_tree #(
   endfunction
 
   localparam int LEVELS = level_total();
-  localparam int LAST   = count_at(LEVELS);
-
-  logic [WIDTH-1:0] row [LEVELS+1][OPERANDS];
-
-  for (genvar k = 0; k < OPERANDS; k++) begin : g_operand
-    assign row[0][k] = operand[k];
-  end
 
   // Full-adder levels
   // With WRAP the carry out of the top bit re-enters at bit 0, so the
   // result pair is congruent to the operand sum modulo 2^WIDTH - 1.
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int COUNT  = count_at(l);
-    localparam int GROUPS = COUNT / 3;
+  for (genvar l = 0; l <= LEVELS; l++) begin : g_level
+    localparam int COUNT = count_at(l);
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      logic [WIDTH-1:0] x;
-      logic [WIDTH-1:0] y;
-      logic [WIDTH-1:0] z;
-      logic [WIDTH-1:0] majority;
+    logic [COUNT-1:0][WIDTH-1:0] row;
 
-      assign x = row[l][3*g];
-      assign y = row[l][3*g+1];
-      assign z = row[l][3*g+2];
-      assign majority = (x & y) | (x & z) | (y & z);
-      assign row[l+1][2*g] = x ^ y ^ z;
+    if (l == 0) begin : g_input
+      assign row = operand;
+    end else begin : g_adders
+      localparam int ABOVE  = count_at(l - 1);
+      localparam int GROUPS = ABOVE / 3;
 
-      if (WRAP) begin : g_wrap
-        assign row[l+1][2*g+1] = {majority[WIDTH-2:0], majority[WIDTH-1]};
-      end else begin : g_plain
-        assign row[l+1][2*g+1] = {majority[WIDTH-2:0], 1'b0};
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        logic [WIDTH-1:0] x;
+        logic [WIDTH-1:0] y;
+        logic [WIDTH-1:0] z;
+        logic [WIDTH-1:0] majority;
+
+        assign x = g_level[l-1].row[3*g];
+        assign y = g_level[l-1].row[3*g+1];
+        assign z = g_level[l-1].row[3*g+2];
+        assign majority = (x & y) | (x & z) | (y & z);
+        assign row[2*g] = x ^ y ^ z;
+
+        if (WRAP) begin : g_wrap
+          assign row[2*g+1] = {majority[WIDTH-2:0], majority[WIDTH-1]};
+        end else begin : g_plain
+          assign row[2*g+1] = {majority[WIDTH-2:0], 1'b0};
+        end
       end
-    end
 
-    for (genvar k = 3 * GROUPS; k < COUNT; k++) begin : g_pass
-      assign row[l+1][k-GROUPS] = row[l][k];
+      for (genvar k = 3 * GROUPS; k < ABOVE; k++) begin : g_pass
+        assign row[k-GROUPS] = g_level[l-1].row[k];
+      end
     end
   end
 
   for (genvar k = 0; k < RESULTS; k++) begin : g_result
-    if (k < LAST) begin : g_used
-      assign result[k] = row[LEVELS][k];
+    if (k < count_at(LEVELS)) begin : g_used
+      assign result[k] = g_level[LEVELS].row[k];
     end else begin : g_empty
       assign result[k] = '0;
     end

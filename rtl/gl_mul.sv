@@ -160,7 +160,6 @@ module gl_mul (
   // Partial products
   // ==========================================================================
   logic [ROWS-1:0][ROW_WIDTH-1:0] rows;
-  logic                           last_negative;
 
   for (genvar j = 0; j < ROWS; j++) begin : g_partial
     logic [64:0] magnitude;
@@ -178,9 +177,6 @@ module gl_mul (
       assign rows[j] = (ROW_WIDTH'(biased) << (2 * j)) | (ROW_WIDTH'(row_negative[j-1]) << (2 * j - 2));
     end
   end
-
-  // Only the low pass of the two-cycle array can negate the last row
-  assign last_negative = row_negative[ROWS-1];
 
   // ==========================================================================
   // First tree stage
@@ -252,12 +248,13 @@ module gl_mul (
   if (MUL_CYCLES != 1) begin : g_feedback
     logic [WIDTH-1:0] carry_in;
 
+    // Only the low pass can negate the last row
     if (ROWS == LOW_DIGITS) begin : g_last_row
       logic last_negative_q;
 
       always_ff @(posedge clk) begin
         if (tree_valid) begin
-          last_negative_q <= last_negative;
+          last_negative_q <= row_negative[ROWS-1];
         end
       end
 

@@ -47,7 +47,7 @@ module gl_reduce (
   logic        high_nonzero;
   logic [63:0] fold_word;
   logic [63:0] fold_word_next;
-  logic [64:0] kept;
+  logic [63:0] kept;
   logic [64:0] reduced;
   logic        out_valid_q;
   logic [63:0] result_q;
@@ -57,7 +57,7 @@ module gl_reduce (
   assign high_nonzero = |high;
   assign fold_word = {27'b0, high_less_one & {5{high_nonzero}}, {27{high_nonzero}}, ~high_less_one & {5{high_nonzero}}};
   assign fold_word_next = {27'b0, high, {27{1'b1}}, ~high};
-  assign kept = {1'b0, low_q} + {1'b0, fold_word};
+  assign kept = low_q + fold_word;
   assign reduced = {1'b0, low_q} + {1'b0, fold_word_next};
 
   always_ff @(posedge clk) begin
@@ -73,7 +73,7 @@ module gl_reduce (
       if (reduced[64]) begin
         result_q <= reduced[63:0];
       end else begin
-        result_q <= kept[63:0];
+        result_q <= kept;
       end
     end
   end
