@@ -18,7 +18,7 @@ module pow8_shift (
   // The first five stages move the word at most 93 bits, so they are plain
   // shifts. Only the last stage, by 96, wraps.
   logic [5:0]   count;
-  logic [191:0] stage [6];
+  logic [5:0][191:0] stage;
   logic [191:0] rotated;
 
   assign count = {3'b0, b} * {3'b0, c};
