@@ -53,9 +53,12 @@ if {$mode eq "shift"} {
 }
 
 if {$mode eq "bist"} {
-    set bist_select [get_pins -of_objects [get_cells u_mbist/bist_sel_q_reg] -filter "direction == output"]
-    # BIST owns the macros: the registered select is held so that only the March paths to the macros are timed
-    set_case_analysis 1 $bist_select
+    set select_registers [get_cells {u_mbist.select_q* u_mbist.select_d1* u_mbist.select_d2*}]
+    foreach select_pin [get_pins -of_objects $select_registers -filter "direction == output"] {
+        set select_value [expr {[get_property $select_pin lib_pin_name] eq "QN" ? 0 : 1}]
+        # BIST owns the macros: the select and its two delayed copies hold 1, so only the March paths to the macros are timed
+        set_case_analysis $select_value $select_pin
+    }
 }
 
 # ============================================================================

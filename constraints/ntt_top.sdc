@@ -57,9 +57,12 @@ if {$mode eq "shift"} {
 }
 
 if {$mode eq "bist"} {
-    set bist_select [get_pins -of_objects [get_cells u_seq/bist_sel_reg] -filter "direction == output"]
-    # BIST owns the macros of every partition: the select is held so that the spine's March control paths are timed alone
-    set_case_analysis 1 $bist_select
+    set select_registers [get_cells u_seq.bist_sel*]
+    foreach select_pin [get_pins -of_objects $select_registers -filter "direction == output"] {
+        set select_value [expr {[get_property $select_pin lib_pin_name] eq "QN" ? 0 : 1}]
+        # BIST owns the macros of every partition: the select holds 1, so the spine's paths under BIST are timed alone
+        set_case_analysis $select_value $select_pin
+    }
 }
 
 # ============================================================================
