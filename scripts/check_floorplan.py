@@ -345,6 +345,33 @@ def check_partitions(design, sizes):
     return not faults, "; ".join(faults) or f"{len(rows)} partitions placed, channels at most {CHANNEL_UM:g} um"
 
 
+def chain_sinks(design, owners, net, finish):
+    """Chain stages that a net reaches through buffers and inverters alone."""
+    components = design["components"]
+    found, queue, seen = [], [net], set()
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for owner, pin in design["nets"][net]:
+            if owner == "PIN":
+                if pin == finish:
+                    found.append(("PIN", None))
+                continue
+            master = components[owner]["master"]
+            if matches(master, FLOPS) and pin == "SI":
+                found.append((owner, ["QN", "Q"]))
+            elif matches(master, LATCHES) and pin == "D":
+                found.append((owner, ["Q"]))
+            elif master == "ntt_part" and pin.startswith("scan_in"):
+                found.append((owner, [pin.replace("scan_in", "scan_out")]))
+            for pattern, (input_pin, output_pin) in FEEDTHROUGH.items():
+                if fnmatch.fnmatchcase(master, pattern) and pin == input_pin and (owner, output_pin) in owners:
+                    queue.append(owners[(owner, output_pin)])
+    return found
+
+
 def check_chains(design, target, settings):
     if settings.get("chains") != target["chains"]:
         return False, f"settings give {settings.get('chains')} chains, target {target['chains']}"
@@ -359,38 +386,28 @@ def check_chains(design, target, settings):
     for chain in range(target["chains"]):
         start, finish = f"scan_in[{chain}]", f"scan_out[{chain}]"
         net = owners.get(("PIN", start))
-        length, last, seen = 0, None, set()
-        while net is not None and ("PIN", finish) not in design["nets"][net]:
-            if net in seen:
-                net = None
+        length, last, fault = 0, None, None
+        while fault is None:
+            if net is None:
+                fault = "is cut"
                 break
-            seen.add(net)
-            step = None
-            for owner, pin in design["nets"][net]:
-                if owner == "PIN":
-                    continue
-                master = components[owner]["master"]
-                if matches(master, FLOPS) and pin == "SI":
-                    step = (owner, ["QN", "Q"])
-                    length += 1
-                    scanned.add(owner)
-                elif matches(master, LATCHES) and pin == "D":
-                    step = (owner, ["Q"])
-                elif master == "ntt_part" and pin.startswith("scan_in"):
-                    step = (owner, [pin.replace("scan_in", "scan_out")])
-                else:
-                    for pattern, (input_pin, output_pin) in FEEDTHROUGH.items():
-                        if fnmatch.fnmatchcase(master, pattern) and pin == input_pin:
-                            step = (owner, [output_pin])
-                if step:
-                    break
-            if step is None:
-                net = None
+            sinks = chain_sinks(design, owners, net, finish)
+            if len(sinks) != 1:
+                fault = f"has {len(sinks)} next stages after net {net}"
                 break
-            last = components[step[0]]["master"]
-            net = next((owners[(step[0], out)] for out in step[1] if (step[0], out) in owners), None)
-        if net is None:
-            faults.append(f"chain {chain} does not reach {finish}")
+            owner, outputs = sinks[0]
+            if owner == "PIN":
+                break
+            if owner in scanned or length > len(components):
+                fault = f"loops at {owner}"
+                break
+            if matches(components[owner]["master"], FLOPS):
+                scanned.add(owner)
+                length += 1
+            last = components[owner]["master"]
+            net = next((owners[(owner, pin)] for pin in outputs if (owner, pin) in owners), None)
+        if fault:
+            faults.append(f"chain {chain} {fault}")
             continue
         if target["lockup_end"] and not (last and matches(last, LATCHES)):
             faults.append(f"chain {chain} does not end on a lockup latch")
@@ -401,7 +418,9 @@ def check_chains(design, target, settings):
         faults.append(f"{len(loose)} flops off the chains, such as {loose[0]}")
     if len(lengths) == target["chains"] and target["lockup_end"] and max(lengths) > 1.1 * min(lengths) + 1:
         faults.append("chain lengths " + ", ".join(str(length) for length in lengths))
-    return not faults, "; ".join(faults) or f"{target['chains']} chains of {min(lengths)} to {max(lengths)} flops"
+    if faults:
+        return False, "; ".join(faults)
+    return True, f"{target['chains']} chains of {min(lengths)} to {max(lengths)} flops"
 
 
 # ============================================================================
