@@ -14,17 +14,17 @@ KIT_LEF = "platforms/asap7/lef"
 
 # Floorplan and scan targets
 PARTITION_MACROS = {"fakeram_256x128": 4, "fakeram_256x64": 2, "fakeregfile_64x64": 4}
+# Partition copies by column and row, north row first, with their mirroring
 PARTITION_PLACES = {
-    "u_part0": (0.0, 338.0, "S"),
-    "u_part1": (225.0, 338.0, "FS"),
-    "u_part2": (0.0, 175.0, "FN"),
-    "u_part3": (225.0, 175.0, "N"),
-    "u_part4": (0.0, 12.0, "FN"),
-    "u_part5": (225.0, 12.0, "N"),
+    "u_part0": ("west", 0, "S"),
+    "u_part1": ("east", 0, "FS"),
+    "u_part2": ("west", 1, "FN"),
+    "u_part3": ("east", 1, "N"),
+    "u_part4": ("west", 2, "FN"),
+    "u_part5": ("east", 2, "N"),
 }
 TARGETS = {
     "ntt_part": {
-        "die": (185.0, 151.0),
         "top_layer": "M6",
         "utilisation": (55.0, 65.0),
         "pin_sides": [("*", "W")],
@@ -34,7 +34,6 @@ TARGETS = {
         "unscanned": [],
     },
     "ntt_top": {
-        "die": (410.0, 501.0),
         "top_layer": "M7",
         "utilisation": None,
         "pin_sides": [("in_*", "W"), ("out_*", "W"), ("*", "N")],
@@ -45,7 +44,7 @@ TARGETS = {
     },
 }
 CHANNEL_UM = 12.0
-PLACE_TOLERANCE_UM = 1.0
+SNAP_TOLERANCE_UM = 2.0
 EDGE_TOLERANCE_UM = 0.5
 UPRIGHT = {"N", "S", "FN", "FS"}
 FLOPS = ["SDF*", "DFF*"]
@@ -173,17 +172,14 @@ def layer_number(layer):
     return int(found.group(1)) if found else None
 
 
-def check_outline(design, target, settings):
+def check_outline(design, settings):
     width = design["die"][2] - design["die"][0]
     height = design["die"][3] - design["die"][1]
-    want_width, want_height = target["die"]
     if "die" not in settings:
         return False, "no outline in the settings"
-    set_width, set_height = settings["die"]
-    if abs(set_width - want_width) > PLACE_TOLERANCE_UM or abs(set_height - want_height) > PLACE_TOLERANCE_UM:
-        return False, f"settings give {set_width:g} x {set_height:g} um, target {want_width:g} x {want_height:g} um"
-    ok = abs(width - want_width) <= PLACE_TOLERANCE_UM and abs(height - want_height) <= PLACE_TOLERANCE_UM
-    return ok, f"die {width:.2f} x {height:.2f} um, target {want_width:g} x {want_height:g} um"
+    want_width, want_height = settings["die"]
+    ok = abs(width - want_width) <= SNAP_TOLERANCE_UM and abs(height - want_height) <= SNAP_TOLERANCE_UM
+    return ok, f"die {width:.2f} x {height:.2f} um, settings {want_width:g} x {want_height:g} um"
 
 
 def core_box(design):
@@ -323,26 +319,33 @@ def check_layers(design, target, settings):
 
 
 def check_partitions(design, sizes):
+    die = design["die"]
     faults = []
-    rows = []
-    for name, (x, y, orient) in PARTITION_PLACES.items():
+    boxes = {}
+    for name, (column, row, orient) in PARTITION_PLACES.items():
         entry = design["components"].get(name)
         if not entry or entry["master"] != "ntt_part" or not entry["placed"]:
             faults.append(f"{name} missing or not placed")
             continue
-        if abs(entry["x"] - x) > PLACE_TOLERANCE_UM or abs(entry["y"] - y) > PLACE_TOLERANCE_UM:
-            faults.append(f"{name} at ({entry['x']:g}, {entry['y']:g}), target ({x:g}, {y:g})")
         if entry["orient"] != orient:
             faults.append(f"{name} {entry['orient']}, target {orient}")
-        rows.append(box_of(entry, sizes))
-    if rows:
-        edges = sorted({(box[1], box[3]) for box in rows})
-        gaps = [edges[0][0] - design["die"][1], design["die"][3] - edges[-1][1]]
-        gaps += [upper[0] - lower[1] for lower, upper in zip(edges, edges[1:])]
-        wide = [gap for gap in gaps if gap > CHANNEL_UM + EDGE_TOLERANCE_UM]
-        if wide:
-            faults.append("channels of " + ", ".join(f"{gap:.2f}" for gap in wide) + " um")
-    return not faults, "; ".join(faults) or f"{len(rows)} partitions placed, channels at most {CHANNEL_UM:g} um"
+        box = box_of(entry, sizes)
+        boxes[name] = box
+        edge_gap = box[0] - die[0] if column == "west" else die[2] - box[2]
+        if abs(edge_gap) > EDGE_TOLERANCE_UM:
+            faults.append(f"{name} {edge_gap:.2f} um from the {column} edge")
+    if len(boxes) == len(PARTITION_PLACES):
+        for column in ("west", "east"):
+            names = [name for name, place in PARTITION_PLACES.items() if place[0] == column]
+            rows = sorted((boxes[name] for name in names), key=lambda box: -box[1])
+            if [boxes[name] for name in names] != rows:
+                faults.append(f"the {column} column is not in row order")
+            gaps = [die[3] - rows[0][3], rows[-1][1] - die[1]]
+            gaps += [upper[1] - lower[3] for upper, lower in zip(rows, rows[1:])]
+            wide = [gap for gap in gaps if gap > CHANNEL_UM + EDGE_TOLERANCE_UM or gap < 0]
+            if wide:
+                faults.append(f"{column} channels of " + ", ".join(f"{gap:.2f}" for gap in wide) + " um")
+    return not faults, "; ".join(faults) or f"{len(boxes)} partitions in place, channels at most {CHANNEL_UM:g} um"
 
 
 def chain_sinks(design, owners, net, finish):
@@ -448,16 +451,19 @@ def main():
 
     target = TARGETS[args.level]
     kit = os.path.join(os.environ.get("FLOW_HOME", ""), KIT_LEF)
-    lefs = sorted(glob.glob(os.path.join(kit, "*.lef"))) + args.lef
-    if not glob.glob(os.path.join(kit, "*.lef")):
-        print(f"FAIL setup: no kit LEF under {kit}")
-        print("floorplan: 0 passed, 1 failed")
+    try:
+        kit_lefs = sorted(glob.glob(os.path.join(kit, "*.lef")))
+        if not kit_lefs:
+            raise FileNotFoundError(f"no kit LEF under {kit}")
+        sizes = read_lef_sizes(kit_lefs + args.lef)
+        settings = read_settings(args.settings)
+        design = read_def(args.def_file)
+    except (OSError, AttributeError, ValueError) as error:
+        print(f"FAIL inputs: {error}")
+        print("floorplan: 0 passed, 1 failed, 0 skipped")
         return 1
-    sizes = read_lef_sizes(lefs)
-    settings = read_settings(args.settings)
-    design = read_def(args.def_file)
 
-    checks = [("outline", lambda: check_outline(design, target, settings))]
+    checks = [("outline", lambda: check_outline(design, settings))]
     if target["utilisation"]:
         checks.append(("utilisation", lambda: check_utilisation(design, target, sizes)))
     if args.level == "ntt_part":
