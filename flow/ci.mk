@@ -44,14 +44,14 @@ ci-clean:
 # Sources and bench
 # ----------------------------------------------------------------------------
 
-ci-bench-%:
+$(CI_LEVELS:%=ci-bench-%): ci-bench-%:
 	$(call ci_step,ci/function/$*,signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/function_$*)
 
 # ----------------------------------------------------------------------------
 # Layout at full size, as far as each level goes
 # ----------------------------------------------------------------------------
 
-ci-flow-%:
+$(CI_LEVELS:%=ci-flow-%): ci-flow-%:
 	$(call ci_step,ci/flow/$*,$(MAKE) --no-print-directory BLOCK=$* THREADS=$(CI_THREADS) $(CI_FLOW_GOAL))
 
 ci-flow-ntt_top: ci-flow-ntt_part
@@ -62,13 +62,13 @@ ci-flow-ntt_top: ci-flow-ntt_part
 
 ci_early_input = $(firstword $(wildcard build/$(1)/3_place.def build/$(1)/1_synth.v) build/$(1)/3_place.def)
 
-ci-early-%: ci-flow-%
+$(CI_LEVELS:%=ci-early-%): ci-early-%: ci-flow-%
 	$(call ci_step,ci/early/$*,signoff run signoff/$*.toml --early $(call ci_early_input,$*) -j $(CI_THREADS) --out $(CI_OUT)/early_$*)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 
-ci-floorplan-%: ci-flow-%
+$(CI_LEVELS:%=ci-floorplan-%): ci-floorplan-%: ci-flow-%
 	$(call ci_step,ci/floorplan/$*,python3 scripts/check_floorplan.py $* build/$*/3_place.def \
 	    --settings flow/$*/setup.mk --settings flow/$*/floorplan.tcl $(if $(filter ntt_top,$*),--lef build/ntt_part/views/ntt_part.lef))
