@@ -27,14 +27,59 @@ name = "bist"
 sdc  = ["constraints/ntt_top.sdc"]
 
 # ============================================================================
+# Ports and clocks beyond the specification's budgets
+# ============================================================================
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func", "bist"]
+output_ns = [0.0, 4.5]
+
+# Test ports hold still outside shift and are timed with no outside budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["func", "bist"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name    = "*"
+modes   = ["func", "bist"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.clock]]
+name           = "pclk"
+modes          = ["func", "bist"]
+uncertainty_ns = [0.010, 0.021]
+
+[[timing.clock]]
+name           = "tclk"
+modes          = ["shift"]
+uncertainty_ns = [0.010, 0.021]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
 [[macro]]
 name = "ntt_part"
-lef  = "build/ntt_part/ntt_part.lef"
+lef  = "build/ntt_part/views/ntt_part.lef"
 gds  = "build/ntt_part/6_final.gds"
-lib  = { slow = "build/ntt_part/ntt_part_slow.lib", typical = "build/ntt_part/ntt_part_typical.lib", fast = "build/ntt_part/ntt_part_fast.lib" }
+lib  = { slow = "build/ntt_part/views/ntt_part_slow.lib", typical = "build/ntt_part/views/ntt_part_typ.lib", fast = "build/ntt_part/views/ntt_part_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -62,6 +107,28 @@ reason = "test_mode blocks the reset synchronizers' clear in shift, and reset is
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 reason = "outside resets, asserted asynchronously and released through their own reset synchronizers"
+
+# pclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.start_request$*"]
+reason = "the start request is a level, held until the sequencer's acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.start_bist$*", "u_apb_regs.cfg_*"]
+reason = "held while a start request is up; the sequencer reads them only in the cycle its synchronized request decides"
+
+# clk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_seq.start_ack$*", "u_seq.in_reset$*", "u_seq.job_busy$*", "u_seq.job_done$*", "u_seq.bist_busy$*", "u_seq.bist_done$*", "u_seq.bist_pass$*", "u_seq.engine_idle$*"]
+reason = "status levels, each read by the register file through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_seq.start_reject$*", "u_seq.bist_result*"]
+reason = "start_reject is read with the synchronized acknowledge; the BIST results hold while BIST done is up and are copied on its synchronized rise"
 
 # ============================================================================
 # Scan
