@@ -52,9 +52,10 @@ module gl_reduce (
   logic        out_valid_q;
   logic [63:0] result_q;
 
-  assign high = high_q + {4'b0, low_carry_q};
-  assign high_less_one = high - 5'd1;
-  assign high_nonzero = |high;
+  // The carry only selects between increments of the registered high part
+  assign high = low_carry_q ? high_q + 5'd1 : high_q;
+  assign high_less_one = low_carry_q ? high_q : high_q - 5'd1;
+  assign high_nonzero = low_carry_q | (|high_q);
   assign fold_word = {27'b0, high_less_one & {5{high_nonzero}}, {27{high_nonzero}}, ~high_less_one & {5{high_nonzero}}};
   assign fold_word_next = {27'b0, high, {27{1'b1}}, ~high};
   assign kept = low_q + fold_word;
