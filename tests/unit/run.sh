@@ -23,7 +23,7 @@ run_bench() {
 
     # Two-state, compiled
     local log=$work/$name.verilator.log
-    if verilator --binary --timing -j 4 -Wno-fatal --top-module "$top" \
+    if verilator --binary --timing -j 4 --top-module "$top" \
             -Mdir "$work/$name.verilator" $sources > "$log" 2>&1 \
         && "$work/$name.verilator/V$top" >> "$log" 2>&1 \
         && grep -q "$top PASSED" "$log"; then
