@@ -27,9 +27,11 @@ module twiddle_gen
 );
 
   // The eight chains are eight issue slots apart, so every product is used
-  // exactly LOOP cycles after its issue; a faster multiplier is padded
-  localparam int LOOP = 8 * MUL_CYCLES;
-  localparam int PAD  = LOOP - GL_MUL_LATENCY;
+  // exactly LOOP cycles after its issue. The operands are registered when
+  // the multiplier leaves room for it, and the rest of the loop is padded.
+  localparam int LOOP          = 8 * MUL_CYCLES;
+  localparam int OPERAND_STAGE = (GL_MUL_LATENCY < LOOP) ? 1 : 0;
+  localparam int PAD           = LOOP - OPERAND_STAGE - GL_MUL_LATENCY;
 
   typedef enum logic [1:0] {
     KIND_WRITE,
@@ -286,12 +288,37 @@ module twiddle_gen
   // Multiplier
   // ==========================================================================
 
+  logic        mul_valid;
+  logic [63:0] mul_a;
+  logic [63:0] mul_b;
+
+  if (OPERAND_STAGE == 1) begin : g_operand_stage
+    always_ff @(posedge data_clk) begin
+      if (!rst_n) begin
+        mul_valid <= 1'b0;
+      end else begin
+        mul_valid <= issue;
+      end
+    end
+
+    always_ff @(posedge data_clk) begin
+      if (issue) begin
+        mul_a <= operand_a;
+        mul_b <= operand_b;
+      end
+    end
+  end else begin : g_no_operand_stage
+    assign mul_valid = issue;
+    assign mul_a     = operand_a;
+    assign mul_b     = operand_b;
+  end
+
   gl_mul u_mul (
     .clk       (data_clk),
     .rst_n     (rst_n),
-    .in_valid  (issue),
-    .a         (operand_a),
-    .b         (operand_b),
+    .in_valid  (mul_valid),
+    .a         (mul_a),
+    .b         (mul_b),
     .out_valid (product_valid),
     .product   (product)
   );
