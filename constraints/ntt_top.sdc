@@ -15,13 +15,10 @@ if {$mode ni {func shift bist flow}} {
 # Clocks
 # ============================================================================
 
-if {$mode ne "shift"} {
-    create_clock -name clk  -period 714   [get_ports clk]
-    create_clock -name pclk -period 10000 [get_ports pclk]
-}
-if {$mode in {shift flow}} {
-    create_clock -name tclk -period 10000 [get_ports tclk]
-}
+# Every clock port carries its clock in every mode, and test_mode selects at the root muxes
+create_clock -name clk  -period 714   [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name tclk -period 10000 [get_ports tclk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
@@ -126,18 +123,20 @@ set_output_delay {*}$apb_outside -min 0           $apb_outputs
 # Test interface (tclk)
 # ============================================================================
 
-# Outside shift and the flow the test ports hold still, and they are timed against clk with no outside budget
+# Outside shift and the flow the test ports hold still, and they take the link budgets against clk
 if {$mode in {shift flow}} {
     set test_outside [at_mean_arrival tclk]
-    set test_budget  3000
+    set test_input_budget  3000
+    set test_output_budget 3000
 } else {
     set test_outside [at_mean_arrival clk]
-    set test_budget  0
+    set test_input_budget  290
+    set test_output_budget 320
 }
-set_input_delay  {*}$test_outside -max $test_budget $test_inputs
-set_input_delay  {*}$test_outside -min 0            $test_inputs
-set_output_delay {*}$test_outside -max $test_budget $test_outputs
-set_output_delay {*}$test_outside -min 0            $test_outputs
+set_input_delay  {*}$test_outside -max $test_input_budget  $test_inputs
+set_input_delay  {*}$test_outside -min 0                   $test_inputs
+set_output_delay {*}$test_outside -max $test_output_budget $test_outputs
+set_output_delay {*}$test_outside -min 0                   $test_outputs
 
 # ============================================================================
 # Crossings and resets

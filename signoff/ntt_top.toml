@@ -35,17 +35,17 @@ name      = "irq"
 modes     = ["func", "bist"]
 output_ns = [0.0, 4.5]
 
-# Test ports hold still outside shift and are timed with no outside budget
+# Test ports hold still outside shift and take the link budgets
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "bist"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.290]
+output_ns = [0.0, 0.320]
 
 [[timing.port]]
 name     = "test_mode"
 modes    = ["func", "bist"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.290]
 
 [[timing.port]]
 name    = "*"
@@ -61,14 +61,19 @@ output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# Each mode creates all three clocks; the root muxes pass only its own
 [[timing.clock]]
 name           = "pclk"
-modes          = ["func", "bist"]
 uncertainty_ns = [0.010, 0.021]
 
 [[timing.clock]]
 name           = "tclk"
+uncertainty_ns = [0.010, 0.021]
+
+[[timing.clock]]
+name           = "clk"
 modes          = ["shift"]
+period_ns      = 0.714
 uncertainty_ns = [0.010, 0.021]
 
 # ============================================================================
