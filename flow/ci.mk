@@ -7,9 +7,10 @@ CI_THREADS   := 4
 CI_LEVELS    := ntt_part ntt_top
 CI_FUNCTION  := lock,design,bench
 CI_FLOW_GOAL ?= all
+CI_JOBS      := 3
 PENDING      := signoff/pending
 
-.PHONY: ci ci-clean $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-flow-$(level) ci-early-$(level) ci-floorplan-$(level))
+.PHONY: ci ci-steps ci-clean $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-flow-$(level) ci-early-$(level) ci-floorplan-$(level))
 
 # Each step records pass, open or fail and never stops the others. A failure
 # that signoff/pending lists under the step's key is open; a listed step that
@@ -18,24 +19,26 @@ define ci_step
 	@mkdir -p $(CI_OUT)/logs $(CI_OUT)/results
 	@log=$(CI_OUT)/logs/$(subst /,_,$(1)).log; \
 	if $(2) > $$log 2>&1; then result=pass; else result=fail; fi; \
-	tail -n 12 $$log; \
-	if grep -q '^$(1)[[:space:]]' $(PENDING) 2>/dev/null; then \
-	    if [ $$result = pass ]; then result=fail; echo "FAIL $(1): passes, so its pending row must go"; \
-	    else result=open; echo "OPEN $(1): $$(grep '^$(1)[[:space:]]' $(PENDING) | head -n 1 | sed 's/^[^[:space:]]*[[:space:]]*//')"; fi; \
-	else \
-	    if [ $$result = pass ]; then echo "PASS $(1)"; else echo "FAIL $(1) (log $$log)"; fi; \
-	fi; \
+	row=$$(grep '^$(1)[[:space:]]' $(PENDING) 2>/dev/null | head -n 1 | sed 's/^[^[:space:]]*[[:space:]]*//'); \
+	if [ -n "$$row" ] && [ $$result = pass ]; then result=fail; line="FAIL $(1): passes, so its pending row must go"; \
+	elif [ -n "$$row" ]; then result=open; line="OPEN $(1): $$row"; \
+	elif [ $$result = pass ]; then line="PASS $(1)"; \
+	else line="FAIL $(1) (log $$log)"; fi; \
+	printf '%s\n%s\n\n' "$$(tail -n 12 $$log)" "$$line"; \
 	echo $$result > $(CI_OUT)/results/$(subst /,_,$(1))
 endef
 
-ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) \
-    $(foreach level,$(CI_LEVELS),ci-flow-$(level)) \
-    $(foreach level,$(CI_LEVELS),ci-early-$(level)) \
-    $(foreach level,$(CI_LEVELS),ci-floorplan-$(level))
-	@passed=$$(grep -lx 'pass\|open' $(CI_OUT)/results/* | wc -l); \
+# The benches and the layout run side by side, four threads each
+ci:
+	@rm -rf $(CI_OUT)/results
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps
+	@passed=$$(grep -lx pass $(CI_OUT)/results/* | wc -l); \
 	failed=$$(grep -lx fail $(CI_OUT)/results/* | wc -l); \
-	echo "ci: $$passed passed, $$failed failed"; \
+	opened=$$(grep -lx open $(CI_OUT)/results/* | wc -l); \
+	echo "ci: $$passed passed, $$failed failed, $$opened skipped"; \
 	test $$failed -eq 0
+
+ci-steps: $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-flow-$(level) ci-early-$(level) ci-floorplan-$(level))
 
 ci-clean:
 	rm -rf $(CI_OUT)
@@ -66,9 +69,11 @@ $(CI_LEVELS:%=ci-early-%): ci-early-%: ci-flow-%
 	$(call ci_step,ci/early/$*,signoff run signoff/$*.toml --early $(call ci_early_input,$*) -j $(CI_THREADS) --out $(CI_OUT)/early_$*)
 
 # ----------------------------------------------------------------------------
-# Floorplan and scan targets
+# Floorplan and scan targets, on the furthest layout of each level
 # ----------------------------------------------------------------------------
 
+ci_layout = $(firstword $(wildcard build/$(1)/5_route.def) build/$(1)/3_place.def)
+
 $(CI_LEVELS:%=ci-floorplan-%): ci-floorplan-%: ci-flow-%
-	$(call ci_step,ci/floorplan/$*,python3 scripts/check_floorplan.py $* build/$*/3_place.def \
+	$(call ci_step,ci/floorplan/$*,python3 scripts/check_floorplan.py $* $(call ci_layout,$*) \
 	    --settings flow/$*/setup.mk --settings flow/$*/floorplan.tcl $(if $(filter ntt_top,$*),--lef build/ntt_part/views/ntt_part.lef))
