@@ -219,13 +219,16 @@ module twiddle_gen
   // row arrives in the slot that needs it, so it is taken from the
   // multiplier when the rows run back to back.
   logic [7:0][63:0] seed;
-  logic [7:0][63:0] seed_now;
+  logic [63:0]      seed_now;
+  logic [7:0]       seed_fresh;
   logic [63:0]      step;
   logic [8:1][63:0] power;
   logic [63:0]      product;
   logic             product_valid;
   logic [63:0]      product_fb;
   tag_t             result_tag;
+  tag_t [LOOP-1:0]  tag_line;
+  tag_t             next_tag;
 
   logic             issue;
   logic [63:0]      operand_a;
@@ -238,14 +241,19 @@ module twiddle_gen
   assign lane         = slot[2:0];
   assign advance_lane = 3'(slot - 7'd57);
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      seed_now[j] = seed[j];
-      if (result_tag.valid && result_tag.kind == KIND_SEED && result_tag.index[2:0] == 3'(j)) begin
-        seed_now[j] = product_fb;
+  // A seed that arrives from the multiplier in the slot that reads it is
+  // taken from there; the arrival is decoded a cycle ahead from the tags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed_fresh <= 8'd0;
+    end else begin
+      for (int j = 0; j < 8; j++) begin
+        seed_fresh[j] <= next_tag.valid & (next_tag.kind == KIND_SEED) & (next_tag.index[2:0] == 3'(j));
       end
     end
   end
+
+  assign seed_now = seed_fresh[lane] ? product_fb : seed[lane];
 
   always_comb begin
     issue           = 1'b0;
@@ -266,7 +274,7 @@ module twiddle_gen
       issue           = 1'b1;
       issue_tag.valid = 1'b1;
       if (slot < 7'd8) begin
-        operand_a      = seed_now[lane];
+        operand_a      = seed_now;
         seed_write     = 1'b1;
         issue_tag.kind = KIND_WRITE;
       end else if (slot < 7'd56) begin
@@ -358,8 +366,6 @@ module twiddle_gen
   // Result routing
   // ==========================================================================
 
-  logic [LOOP-1:0][$bits(tag_t)-1:0] tag_line;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_line <= '0;
@@ -371,7 +377,8 @@ module twiddle_gen
     end
   end
 
-  assign result_tag = tag_t'(tag_line[LOOP-1]);
+  assign next_tag   = tag_line[LOOP-2];
+  assign result_tag = tag_line[LOOP-1];
 
   always_ff @(posedge data_clk) begin
     if (info_take) begin
@@ -421,7 +428,7 @@ module twiddle_gen
 
   always_ff @(posedge data_clk) begin
     if (write_now) begin
-      twd_data <= seed_write ? seed_now[lane] : product_fb;
+      twd_data <= seed_write ? seed_now : product_fb;
     end
   end
 
