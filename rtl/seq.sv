@@ -268,12 +268,12 @@ module seq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_count <= 6'd0;
+      link_open  <= 1'b0;
     end else if (!link_open) begin
       link_count <= link_count + 6'd1;
+      link_open  <= (link_count == 6'(LINK_START - 1));
     end
   end
-
-  assign link_open = (link_count == 6'(LINK_START));
 
   // ==========================================================================
   // Partition status
