@@ -78,6 +78,7 @@ module link_rx
   logic            credit_issue;
   logic            reserve;
   logic [5:0]      reserve_part;
+  logic            epoch_taken;
 
   assign credit_start_current = (credit_pair == 5'd0);
   assign credit_start_next    = (credit_pair[4:1] == 4'b1111) & !credit_current.pass_last;
@@ -96,7 +97,7 @@ module link_rx
 
   // Every hold acts here: a new column needs a free slot and a written epoch
   assign slot_ok  = |(credit_column.part & slot_ready);
-  assign epoch_ok = !credit_column.epoch_first | epoch_ready;
+  assign epoch_ok = !credit_column.epoch_first | (epoch_ready & !epoch_taken);
 
   assign credit_issue = job_active
                       & link_open
@@ -106,8 +107,8 @@ module link_rx
 
   assign reserve      = credit_issue & (credit_start_current | credit_start_next);
   assign reserve_part = reserve ? credit_column.part : 6'd0;
-  assign epoch_take   = reserve & credit_column.epoch_first;
   assign credit_step  = credit_issue & credit_ends;
+  assign epoch_take   = epoch_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,14 +133,19 @@ module link_rx
   // ==========================================================================
 
   // Columns dealt and not yet written back, and those of them that belong to
-  // epochs before the one being credited, whose bank the generator reuses
+  // epochs before the one being credited, whose bank the generator reuses.
+  // The older count is taken a cycle after the epoch's first credit, net of
+  // that column; the generator sees the epoch as taken only then.
   logic [5:0][5:0] pending;
   logic [5:0][5:0] older;
   logic [5:0][3:0] arriving;
   logic [5:0]      deal_last_part;
+  logic [5:0]      reserved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      epoch_taken <= 1'b0;
+      reserved    <= 6'd0;
       for (int i = 0; i < 6; i++) begin
         free_slots[i] <= 5'd16;
         pending[i]    <= 6'd0;
@@ -147,12 +153,14 @@ module link_rx
         arriving[i]   <= 4'd0;
       end
     end else begin
+      epoch_taken <= reserve & credit_column.epoch_first;
+      reserved    <= reserve_part;
       for (int i = 0; i < 6; i++) begin
         free_slots[i] <= free_slots[i] + {4'd0, slot_free[i]} - {4'd0, reserve_part[i]};
         pending[i]    <= pending[i] + {5'd0, reserve_part[i]} - {5'd0, col_done[i]};
         arriving[i]   <= arriving[i] + {3'd0, reserve_part[i]} - {3'd0, deal_last_part[i]};
-        if (epoch_take) begin
-          older[i] <= pending[i] - {5'd0, col_done[i]};
+        if (epoch_taken) begin
+          older[i] <= pending[i] - {5'd0, reserved[i]} - {5'd0, col_done[i]};
         end else if (col_done[i] && older[i] != 6'd0) begin
           older[i] <= older[i] - 6'd1;
         end

@@ -52,16 +52,21 @@ module link_tx
   // Ready result columns
   // ==========================================================================
 
+  // A column start is counted a cycle late, which is safe because two
+  // columns of one partition start at least ten beats apart
   logic [5:0][4:0] ready;
   logic [5:0]      ready_nz;
   logic [5:0]      start_part;
+  logic [5:0]      started;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= '0;
+      ready   <= '0;
+      started <= '0;
     end else begin
+      started <= start_part;
       for (int i = 0; i < 6; i++) begin
-        ready[i] <= ready[i] + {4'd0, col_done[i]} - {4'd0, start_part[i]};
+        ready[i] <= ready[i] + {4'd0, col_done[i]} - {4'd0, started[i]};
       end
     end
   end
