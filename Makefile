@@ -7,13 +7,13 @@ THREADS ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
 KIT       := $(FLOW_HOME)/platforms/asap7
-BUILD     := build/$(BLOCK)
+BUILD     ?= build/$(BLOCK)
 BLOCK_DIR := flow/$(BLOCK)
 STAMP     := python3 flow/lib/stamp.py
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place views picture script record clean-block FORCE
+.PHONY: all synth floorplan place cts route views picture script record clean-block FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -65,11 +65,13 @@ export SIGNOFF_MODE := flow
 # Stages
 # ----------------------------------------------------------------------------
 
-all: place views picture
+all: route views picture
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
+cts:       $(BUILD)/4_cts.odb
+route:     $(BUILD)/5_route.odb
 views:     $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
 picture:   $(BUILD)/$(TOP)_placed.png
 
@@ -91,20 +93,23 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.key
 	$(call synth_recipe,$@)
 	python3 flow/lib/metrics.py synth $(BUILD)
 
-$(BUILD)/2_floorplan.key: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(SDC) $(FLOORPLAN_SCRIPTS) --set "$(FLOORPLAN_SETTINGS)"
+# A layout stage: name, input, script, the scripts it sources and its settings
+define layout_stage
+$(BUILD)/$(1).key: $(BUILD)/$(2) FORCE
+	@$$(STAMP) $$@ $$< $$(SDC) $(4) --set "$(5)"
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
-	$(LAYOUT) -log $(BUILD)/logs/2_floorplan.log flow/lib/floorplan.tcl
+$(BUILD)/$(1).odb: $(BUILD)/$(1).key
+	$$(LAYOUT) -log $(BUILD)/logs/$(1).log flow/lib/$(3).tcl
+endef
 
-$(BUILD)/3_place.key: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(SDC) $(PLACE_SCRIPTS) --set "$(PLACE_SETTINGS)"
+$(eval $(call layout_stage,2_floorplan,1_synth.v,floorplan,$(FLOORPLAN_SCRIPTS),$(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,3_place,2_floorplan.odb,place,$(PLACE_SCRIPTS),$(PLACE_SETTINGS)))
+$(eval $(call layout_stage,4_cts,3_place.odb,cts,$(CTS_SCRIPTS),$(CTS_SETTINGS)))
+$(eval $(call layout_stage,5_route,4_cts.odb,route,$(ROUTE_SCRIPTS),$(ROUTE_SETTINGS)))
 
-$(BUILD)/3_place.odb: $(BUILD)/3_place.key
-	$(LAYOUT) -log $(BUILD)/logs/3_place.log flow/lib/place.tcl
-
-# The placed DEF is written with the database.
+# DEF and parasitics are written with the database.
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb
+$(BUILD)/5_route.def $(BUILD)/5_route.spef: $(BUILD)/5_route.odb
 
 # Timing views, one corner a session
 $(BUILD)/views/$(TOP).lef: $(BUILD)/$(VIEW_STAGE).odb flow/lib/abstract.tcl | $(BUILD)/views

@@ -24,10 +24,6 @@ if {[file exists $build/$stage.spef]} {
     estimate_parasitics -placement
 }
 
-# A built tree is timed as it stands. The model counts clock latency from the
-# pin, so the source latency is cleared.
-if {[llength [get_cells -quiet -filter "ref_name =~ *BUF*" clkbuf*]]} {
-    set_propagated_clock [all_clocks]
-}
+# The model counts clock latency from the pin, so source latency is cleared.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib

@@ -66,10 +66,16 @@ proc read_constraints {} {
     source $::env(KIT_DIR)/setRC.tcl
 }
 
+# Stages from the clock tree on are timed with propagated clocks, and the
+# constraints then take port budgets from the mean arrival at the registers.
 proc load_stage {stage {corners slow}} {
     read_corners $corners
     read_db $::build/$stage.odb
+    set ::clock_tree_built [expr {[scan $stage %d] >= 4}]
     read_constraints
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc save_stage {stage {def 0}} {
@@ -160,7 +166,17 @@ proc write_figures {stage figures} {
     close $stream
 }
 
-proc report_stage {stage} {
+proc count_lines {path pattern} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set stream [open $path]
+    set count [llength [regexp -all -inline -line $pattern [read $stream]]]
+    close $stream
+    return $count
+}
+
+proc report_stage {stage {extra {}}} {
     set reports $::build/reports
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap input fanout} -digits 1 > $reports/$stage.setup.rpt
@@ -168,7 +184,7 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
     report_design_area > $reports/$stage.area.rpt
     report_cell_usage > $reports/$stage.cells.rpt
-    set figures [dict merge [placement_figures] [timing_figures]]
+    set figures [dict merge [placement_figures] [timing_figures] $extra]
     write_figures $stage $figures
     puts "Figures of $stage: $figures"
 }

@@ -21,6 +21,12 @@ proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
 
+# A macro whose height is no whole number of pitches stays a fraction of a
+# pitch below the north edge, so that its pins stay on track.
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
 proc site_width {} {
     set row [lindex [[ord::get_db_block] getRows] 0]
     return [ord::dbu_to_microns [[$row getSite] getWidth]]
@@ -55,7 +61,7 @@ proc place_flush {inst x y orient} {
     }
     switch -- $y {
         south   { set y 0 }
-        north   { set y [expr {$die_height - $height}] }
+        north   { set y [snap_down [expr {$die_height - $height}] [layer_pitch $::macro_pin_layer]] }
         default { set y [snap $y [layer_pitch $::macro_pin_layer]] }
     }
     if {$orient ni {R0 MX MY R180}} {

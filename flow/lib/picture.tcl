@@ -22,7 +22,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# About a thousand pixels across the taller side
+set pixels [env_value PICTURE_PIXELS 1000]
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]] / 1000.0}]
+set resolution [expr {[ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]] / double($pixels)}]
 save_image -resolution $resolution $::env(PICTURE_OUT)

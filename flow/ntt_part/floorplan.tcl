@@ -27,7 +27,7 @@ foreach {group count} {tile_banks 4 twiddle_banks 2 mid_transpose 2 out_transpos
 
 set macro_halo_x 1.0
 set macro_halo_y 1.0
-set port_strip   14.0
+set port_strip   20.0
 set pin_channel  8.0
 
 # Tile store along the north edge next to the port strip, pins west, so that
@@ -62,13 +62,14 @@ place_flush [lindex $twiddle_banks 1] east south R0
 # Port pins
 # ----------------------------------------------------------------------------
 
-# West edge, north to south, each bus in a section of its own
+# West edge, north to south, each bus in a section of its own. Twiddle
+# writes enter at the south end, nearest the twiddle banks.
 spread_pins west M4 [expr {$height - 1.0}] 1.0 {
     clock    {clk}
     control  {rst_n test_mode scan_en scan_in* scan_out*}
     bist     {bist_*}
     status   {sts_*}
-    twiddle  {twd_*}
     ingress  {ing_*}
     egress   {egr_*}
+    twiddle  {twd_*}
 }

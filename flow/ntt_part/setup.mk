@@ -15,8 +15,8 @@ SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export CORE_WIDTH    := 185
-export CORE_HEIGHT   := 151
+export CORE_WIDTH    := 176.256
+export CORE_HEIGHT   := 142.56
 export SIGNAL_LAYERS := M2-M6
 export CLOCK_LAYERS  := M4-M6
 export PIN_LAYERS    := M4 M6
@@ -40,8 +40,17 @@ PLACE_SCRIPTS  := flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl \
 PLACE_SETTINGS := $(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+CTS_SCRIPTS    := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+CTS_SETTINGS   :=
+ROUTE_SCRIPTS  := flow/lib/common.tcl flow/lib/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+
+# ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
 
-VIEW_STAGE   := 3_place
+VIEW_STAGE   := 5_route
 VIEW_CORNERS := slow typ fast
