@@ -127,7 +127,7 @@ script:
 
 # Adds the furthest stage's figures to the table of runs
 record:
-	python3 flow/lib/metrics.py record $(BUILD) $(RUN) --note "$(NOTE)"
+	python3 flow/lib/metrics.py record $(BUILD) $(RUN) --block $(BLOCK) --note "$(NOTE)"
 
 clean-block:
 	rm -rf $(BUILD)

@@ -44,7 +44,7 @@ def synth_figures(build):
     print(f"metrics.py: synthesis {figures}")
 
 
-def record(build, run, note):
+def record(build, run, note, block):
     """Append the furthest stage's figures to runs/runs.csv."""
     reached = None
     for stage in STAGES:
@@ -57,7 +57,7 @@ def record(build, run, note):
 
     row = {
         "run": run,
-        "block": build.name,
+        "block": block or build.name,
         "stage": reached,
         "wns_ps": figures.get("setup_wns_ps", ""),
         "tns_ps": figures.get("setup_tns_ps", ""),
@@ -89,12 +89,13 @@ def main():
     row.add_argument("build", type=pathlib.Path)
     row.add_argument("run")
     row.add_argument("--note", default="")
+    row.add_argument("--block", default="")
     args = parser.parse_args()
 
     if args.command == "synth":
         synth_figures(args.build)
     else:
-        record(args.build, args.run, args.note)
+        record(args.build, args.run, args.note, args.block)
 
 
 if __name__ == "__main__":

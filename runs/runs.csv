@@ -1,0 +1,4 @@
+run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilization,slvt_share,note
+001_first_outline,ntt_part,3_place,-198.5,-354168.3,-10.4,,,6922.4,47557,0.5383,0.1839,first synthesis and placement at 184.896 x 151.2 um
+002_first_route,ntt_part,5_route,-221.9,-794372.6,6.0,0,0,6968.7,47204,0.6005,0.0972,176.256 x 142.56 um; test port paths lead setup
+003_test_paths_cut,ntt_part,5_route,-46.1,-422.4,5.4,0,0,6898.4,47083,0.5977,0.1111,trial with test port paths cut in scratch constraints; before the routed repair
