@@ -65,8 +65,10 @@ if {$mode eq "bist"} {
 # Ports
 # ============================================================================
 
-set data_inputs  [get_ports {rst_n ing_* egr_req* twd_* bist_sel bist_start test_mode scan_en scan_in*}]
-set data_outputs [get_ports {egr_valid* egr_data* sts_* bist_done bist_fail* scan_out*}]
+set data_inputs  [get_ports {rst_n ing_* egr_req* twd_* bist_sel bist_start test_mode scan_en}]
+set data_outputs [get_ports {egr_valid* egr_data* sts_* bist_done bist_fail*}]
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
 
 # Drivers and loads
 # Views for the top are written with SDC_DRIVERS=0, because a driving cell on clk
@@ -74,26 +76,42 @@ set data_outputs [get_ports {egr_valid* egr_data* sts_* bist_done bist_fail* sca
 if {![info exists ::env(SDC_DRIVERS)] || $::env(SDC_DRIVERS) ne "0"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
 }
 set_load 10 $data_outputs
+set_load 10 $scan_outputs
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $port_clock]
 
 # Boundary budgets
 # Every input is registered at the boundary and every output leaves a flop, so
 # the partition needs only a pin route, a buffer and a setup or clock-to-output
 # on its side. It keeps 714 - 21 - 450 = 243 ps for that, and the spine gets
 # 450 ps on each side for the broadcast and collection wiring along its 340 um.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival $port_clock]
-
+#
+# Each chain leaves on a lockup latch that opens on the falling edge, so a
+# chain link between partitions has half a cycle, 357 - 21 = 336 ps: 100 ps
+# from the latch to scan_out, 150 ps across the spine and 86 ps from scan_in to
+# the first flop. Hence 714 - 21 - 357 - 100 = 236 ps outside scan_out, and
+# 357 + 100 + 150 = 607 ps before scan_in.
 if {$mode eq "shift"} {
-    set input_budget  3000
-    set output_budget 3000
+    set input_budget       3000
+    set output_budget      3000
+    set scan_input_budget  3000
+    set scan_output_budget 3000
 } else {
-    set input_budget  450
-    set output_budget 450
+    set input_budget       450
+    set output_budget      450
+    set scan_input_budget  607
+    set scan_output_budget 236
 }
 
-set_input_delay  {*}$outside -max $input_budget  $data_inputs
-set_input_delay  {*}$outside -min 0              $data_inputs
-set_output_delay {*}$outside -max $output_budget $data_outputs
-set_output_delay {*}$outside -min 0              $data_outputs
+set_input_delay  {*}$outside -max $input_budget       $data_inputs
+set_input_delay  {*}$outside -min 0                   $data_inputs
+set_output_delay {*}$outside -max $output_budget      $data_outputs
+set_output_delay {*}$outside -min 0                   $data_outputs
+set_input_delay  {*}$outside -max $scan_input_budget  $scan_inputs
+set_input_delay  {*}$outside -min 0                   $scan_inputs
+set_output_delay {*}$outside -max $scan_output_budget $scan_outputs
+set_output_delay {*}$outside -min 0                   $scan_outputs

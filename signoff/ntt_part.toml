@@ -30,7 +30,18 @@ sdc  = ["constraints/ntt_part.sdc"]
 # Boundary budgets
 # ============================================================================
 
-# The spine keeps 450 ps of each cycle on both sides of the boundary
+# The spine keeps 450 ps of each cycle on both sides of the boundary, and a
+# chain link between partitions half a cycle from the falling edge
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.607]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "bist"]
+output_ns = [0.0, 0.236]
+
 [[timing.port]]
 name      = "*"
 modes     = ["func", "bist"]
