@@ -65,7 +65,8 @@ if {$mode eq "bist"} {
 # Ports
 # ============================================================================
 
-set data_inputs  [get_ports {rst_n ing_* egr_req* twd_* bist_sel bist_start test_mode scan_en}]
+set data_inputs  [get_ports {rst_n ing_* egr_req* twd_* bist_sel bist_start}]
+set test_inputs  [get_ports {test_mode scan_en}]
 set data_outputs [get_ports {egr_valid* egr_data* sts_* bist_done bist_fail*}]
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
@@ -76,6 +77,7 @@ set scan_outputs [get_ports scan_out*]
 if {![info exists ::env(SDC_DRIVERS)] || $::env(SDC_DRIVERS) ne "0"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $test_inputs
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
 }
 set_load 10 $data_outputs
@@ -91,26 +93,34 @@ set outside [at_mean_arrival $port_clock]
 # 450 ps on each side for the broadcast and collection wiring along its 340 um.
 #
 # Each chain leaves on a lockup latch that opens on the falling edge, so a
-# chain link between partitions has half a cycle, 357 - 21 = 336 ps: 100 ps
-# from the latch to scan_out, 150 ps across the spine and 86 ps from scan_in to
-# the first flop. Hence 714 - 21 - 357 - 100 = 236 ps outside scan_out, and
-# 357 + 100 + 150 = 607 ps before scan_in.
+# chain link between partitions has half a cycle, 357 - 21 = 336 ps: 130 ps
+# from the latch to scan_out, 120 ps across the spine and 86 ps from scan_in to
+# the first flop. Hence 714 - 21 - 357 - 130 = 206 ps outside scan_out, and
+# 357 + 130 + 120 = 607 ps before scan_in.
+#
+# test_mode and scan_en are held by case analysis in every sign-off mode. The
+# layout mode leaves them free and gives them no outside budget, because they
+# change only between tests and the spine's tree brings them at the edge.
 if {$mode eq "shift"} {
     set input_budget       3000
     set output_budget      3000
+    set test_budget        3000
     set scan_input_budget  3000
     set scan_output_budget 3000
 } else {
     set input_budget       450
     set output_budget      450
+    set test_budget        [expr {$mode eq "flow" ? 0 : 450}]
     set scan_input_budget  607
-    set scan_output_budget 236
+    set scan_output_budget 206
 }
 
 set_input_delay  {*}$outside -max $input_budget       $data_inputs
 set_input_delay  {*}$outside -min 0                   $data_inputs
 set_output_delay {*}$outside -max $output_budget      $data_outputs
 set_output_delay {*}$outside -min 0                   $data_outputs
+set_input_delay  {*}$outside -max $test_budget        $test_inputs
+set_input_delay  {*}$outside -min 0                   $test_inputs
 set_input_delay  {*}$outside -max $scan_input_budget  $scan_inputs
 set_input_delay  {*}$outside -min 0                   $scan_inputs
 set_output_delay {*}$outside -max $scan_output_budget $scan_outputs

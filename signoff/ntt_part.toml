@@ -40,7 +40,7 @@ input_ns  = [0.0, 0.607]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func", "bist"]
-output_ns = [0.0, 0.236]
+output_ns = [0.0, 0.206]
 
 [[timing.port]]
 name      = "*"
