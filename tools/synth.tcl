@@ -25,8 +25,13 @@ set_dont_use [env_words SYNTH_DONT_USE]
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 
 # Sources: the packages and the top, and every other module from its own
-# file in the source folder
-read_rtl -top $top -library_dir $::env(SYNTH_RTL_DIR) {*}[env_words SYNTH_RTL]
+# file in the source folder. Hardened blocks stay instances, timed by the
+# views among the libraries.
+set boxes {}
+foreach module [env_words SYNTH_BLACKBOXES] {
+    lappend boxes -blackbox $module
+}
+read_rtl -top $top -library_dir $::env(SYNTH_RTL_DIR) {*}$boxes {*}[env_words SYNTH_RTL]
 
 # Register rules for equivalence and sign-off
 set_register_policy keep
