@@ -11,6 +11,7 @@ BUILD     ?= build/$(BLOCK)
 BLOCK_DIR := flow/$(BLOCK)
 STAMP     := python3 flow/lib/stamp.py
 
+.DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all synth floorplan place cts route views picture script record clean-block FORCE
@@ -49,6 +50,13 @@ export TYP_LIBS   := $(call cell_libs,TT) $(MACRO_LIBS) $(BLOCK_TYP_LIBS)
 export FAST_LIBS  := $(call cell_libs,FF) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
 SYNTH_LIBS        := $(SLOW_LIBS)
 
+# Views of the hardened blocks inside this level, made by their own flow
+BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYP_LIBS) $(BLOCK_FAST_LIBS)
+ifneq ($(HARD_BLOCKS),)
+$(BLOCK_VIEWS) &: FORCE
+	$(foreach block,$(HARD_BLOCKS),$(MAKE) --no-print-directory BLOCK=$(block) BUILD=build/$(block) views &&) true
+endif
+
 # Constraints fall back to a scratch clock until the block's own file exists.
 SDC_HELPER_DIR := /opt/signoff
 ifneq ($(wildcard constraints/$(TOP).sdc),)
@@ -83,8 +91,8 @@ $(BUILD)/scratch.sdc: flow/lib/scratch_sdc.tcl | $(BUILD)/logs
 
 # Each key holds the content of a stage's inputs and is rewritten only when
 # that content changes, so a stage reruns exactly when its inputs change.
-$(BUILD)/1_synth.key: $(SDC) FORCE | $(BUILD)/logs $(BUILD)/reports
-	@$(STAMP) $@ $(RTL_FILES) $(RTL_KEYS) $(SDC) $(SYNTH_SCRIPT) \
+$(BUILD)/1_synth.key: $(SDC) $(BLOCK_VIEWS) FORCE | $(BUILD)/logs $(BUILD)/reports
+	@$(STAMP) $@ $(RTL_FILES) $(RTL_KEYS) $(SDC) $(SYNTH_SCRIPT) $(BLOCK_VIEWS) \
 	    --set "libs=$(notdir $(SYNTH_LIBS))" --set "dont_use=$(SYNTH_DONT_USE)" \
 	    --set "clock_gate=$(SYNTH_CLOCK_GATE)"
 
@@ -96,7 +104,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.key
 # A layout stage: name, input, script, the scripts it sources and its settings
 define layout_stage
 $(BUILD)/$(1).key: $(BUILD)/$(2) FORCE
-	@$$(STAMP) $$@ $$< $$(SDC) $(4) --set "$(5)"
+	@$$(STAMP) $$@ $$< $$(SDC) $$(BLOCK_VIEWS) $(4) --set "$(5)"
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).key
 	$$(LAYOUT) -log $(BUILD)/logs/$(1).log flow/lib/$(3).tcl

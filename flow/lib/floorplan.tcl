@@ -33,25 +33,31 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 puts [format "Outline %.3f x %.3f um" $width $height]
 
 # ----------------------------------------------------------------------------
-# Macros, blockages and pins of the block
+# Macros and keep-outs of the block
 # ----------------------------------------------------------------------------
 
 source $block_dir/floorplan.tcl
 check_macros_placed
-check_pins_placed
 
 # ----------------------------------------------------------------------------
-# Taps and power grid
+# Taps, power grid and pins
 # ----------------------------------------------------------------------------
 
 insert_taps TAPCELL_ASAP7_75t_R $::env(TAP_DISTANCE) $macro_halo_x $macro_halo_y
 source $block_dir/pdn.tcl
 
+# Pins come after the grid, which they keep clear of
+source $block_dir/pins.tcl
+check_pins_placed
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 
-scan_swap_flops scan_en
+if {![info exists scan_keep]} {
+    set scan_keep {}
+}
+scan_swap_flops scan_en $scan_keep
 connect_gate_test_enables scan_en
 
 save_stage 2_floorplan

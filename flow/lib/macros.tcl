@@ -72,6 +72,16 @@ proc place_flush {inst x y orient} {
     puts [format "Macro %-40s %-20s at %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
 }
 
+# Place a hardened block exactly where the level's plan puts it.
+proc place_block {inst x y orient} {
+    if {$orient ni {R0 MX MY R180}} {
+        fail "block [$inst getName] may only be mirrored, not turned ($orient)"
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "Block %-12s %-12s at %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
 # Every macro must be placed by the block's own table.
 proc check_macros_placed {} {
     set loose {}

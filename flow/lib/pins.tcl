@@ -11,7 +11,8 @@ proc find_ports {patterns} {
         }
         set name [$bterm getName]
         foreach pattern $patterns {
-            if {[string match $pattern $name]} {
+            # A plain name, such as a bus bit, is compared as it stands.
+            if {[regexp {[*?]} $pattern] ? [string match $pattern $name] : $pattern eq $name} {
                 lappend found $name
                 break
             }
@@ -20,24 +21,78 @@ proc find_ports {patterns} {
     return [lsort -dictionary $found]
 }
 
-# Track positions of a layer across the edge's direction, in microns
+# Track positions of a layer across the edge's direction, in microns, less
+# those that supply wires on the same layer take up at the edge
 proc edge_tracks {layer edge} {
-    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set block [ord::get_db_block]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [$block findTrackGrid $tech_layer]
     if {$edge in {west east}} {
         set tracks [$grid getGridY]
     } else {
         set tracks [$grid getGridX]
     }
-    return [lmap track $tracks {ord::dbu_to_microns $track}]
+
+    set reach [ord::microns_to_dbu 1.0]
+    set clear [expr {[$tech_layer getSpacing] + [$tech_layer getWidth]}]
+    set die [$block getDieArea]
+    set taken {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $tech_layer} {
+                    continue
+                }
+                switch -- $edge {
+                    west  { set near [expr {[$box xMin] - [$die xMin] < $reach}] }
+                    east  { set near [expr {[$die xMax] - [$box xMax] < $reach}] }
+                    south { set near [expr {[$box yMin] - [$die yMin] < $reach}] }
+                    north { set near [expr {[$die yMax] - [$box yMax] < $reach}] }
+                }
+                if {!$near} {
+                    continue
+                }
+                if {$edge in {west east}} {
+                    lappend taken [expr {[$box yMin] - $clear}] [expr {[$box yMax] + $clear}]
+                } else {
+                    lappend taken [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $clear}]
+                }
+            }
+        }
+    }
+
+    set free {}
+    foreach track $tracks {
+        set blocked 0
+        foreach {low high} $taken {
+            if {$track > $low && $track < $high} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} {
+            lappend free [ord::dbu_to_microns $track]
+        }
+    }
+    return $free
 }
 
 # Groups are {label patterns} pairs placed in order from start to end along
 # the edge. Each group gets a section in proportion to its pin count, and its
-# pins are spread evenly over that section on free tracks.
-proc spread_pins {edge layer start end groups} {
-    set tracks [edge_tracks $layer $edge]
-    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
-    set length [expr {4 * $width}]
+# pins are spread evenly over that section on free tracks, taking the layers
+# in turn.
+proc spread_pins {edge layers start end groups} {
+    set tracks {}
+    set used {}
+    set widths {}
+    foreach layer $layers {
+        dict set tracks $layer [edge_tracks $layer $edge]
+        dict set used $layer {}
+        dict set widths $layer [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    }
     lassign [die_size] die_width die_height
 
     set total 0
@@ -51,16 +106,20 @@ proc spread_pins {edge layer start end groups} {
         incr total [llength $ports]
     }
 
-    set used {}
     set position $start
     set span [expr {double($end - $start)}]
+    set count 0
     foreach {label ports} $members {
         set section [expr {$span * [llength $ports] / $total}]
         set step [expr {$section / [llength $ports]}]
         set index 0
         foreach port $ports {
+            set layer [lindex $layers [expr {$count % [llength $layers]}]]
+            set width [dict get $widths $layer]
+            set taken [dict get $used $layer]
             set along [expr {$position + ($index + 0.5) * $step}]
-            set along [nearest_free_track $tracks $along used]
+            set along [nearest_free_track [dict get $tracks $layer] $along taken]
+            dict set used $layer $taken
             switch -- $edge {
                 west  { set location [list 0 $along] }
                 east  { set location [list $die_width $along] }
@@ -68,11 +127,12 @@ proc spread_pins {edge layer start end groups} {
                 north { set location [list $along $die_height] }
             }
             place_pin -pin_name $port -layer $layer -location $location \
-                -pin_size [list $length $width] -force_to_die_boundary
+                -pin_size [list [expr {4 * $width}] $width] -force_to_die_boundary
             incr index
+            incr count
         }
-        puts [format "Pins %-10s %4d on %s %s from %8.3f to %8.3f" $label [llength $ports] \
-            $edge $layer $position [expr {$position + $section}]]
+        puts [format "Pins %-12s %4d on %s %s from %8.3f to %8.3f" $label [llength $ports] \
+            $edge $layers $position [expr {$position + $section}]]
         set position [expr {$position + $section}]
     }
 }

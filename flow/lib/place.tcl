@@ -8,11 +8,18 @@ source flow/lib/scan.tcl
 load_stage 2_floorplan
 run_hook setup
 
-# Block settings: density, padding and repair margins
-set density        [env_value PLACE_DENSITY 0.70]
-set setup_repair   1
-set strip_height   5.0
-set chain_count    [env_value SCAN_CHAINS 4]
+# Block settings: density, repair and scan chains. Chain k runs by default
+# from scan_in[k] to scan_out[k] and ends on a lockup latch.
+set density      [env_value PLACE_DENSITY 0.70]
+set setup_repair 1
+set strip_height 5.0
+set scan_starts  {}
+set scan_ends    {}
+for {set chain 0} {$chain < [env_value SCAN_CHAINS 4]} {incr chain} {
+    lappend scan_starts [port_net "scan_in\[$chain\]"]
+    lappend scan_ends "scan_out\[$chain\]"
+}
+set scan_latch DLLx1_ASAP7_75t_R
 source $block_dir/place.tcl
 
 # ----------------------------------------------------------------------------
@@ -20,7 +27,7 @@ source $block_dir/place.tcl
 # ----------------------------------------------------------------------------
 
 global_placement -density $density
-scan_stitch $chain_count scan_in scan_out [env_value SCAN_CLOCK_PORT clk] DLLx1_ASAP7_75t_R $strip_height
+scan_stitch $scan_starts $scan_ends [env_value SCAN_CLOCK_PORT clk] $scan_latch $strip_height
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement

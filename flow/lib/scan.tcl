@@ -45,7 +45,9 @@ proc replace_master {inst master} {
     return $new
 }
 
-proc scan_swap_flops {enable_port} {
+# Flops of the masters matched by keep stay off the chains (reset
+# synchronizers, which need an asynchronous clear).
+proc scan_swap_flops {enable_port {keep {}}} {
     set db [ord::get_db]
     set enable [port_net $enable_port]
     set count 0
@@ -63,7 +65,15 @@ proc scan_swap_flops {enable_port} {
             }
         }
         if {!$swapped && [regexp {^(DFF|DHL|DLL)} $name]} {
-            lappend left "[$inst getName] ($name)"
+            set kept 0
+            foreach pattern $keep {
+                if {[string match $pattern $name]} {
+                    set kept 1
+                }
+            }
+            if {!$kept} {
+                lappend left "[$inst getName] ($name)"
+            }
         }
     }
     puts "Scan: $count flops swapped to scan flops"
@@ -164,17 +174,33 @@ proc order_chains {flops chains strip_height} {
     return $ordered
 }
 
-# Stitch chain k from scan_in[k] through its flops and a lockup latch on the
-# block clock to scan_out[k]. The latch holds the last bit for half a cycle,
-# because the next partition's chain is clocked from another gate.
-proc scan_stitch {chains in_port out_port clock_port latch_master strip_height} {
+# Net at the output pin of an instance, made if the pin is open
+proc pin_net {inst_name pin_name} {
     set block [ord::get_db_block]
-    set latch_cell [[ord::get_db] findMaster $latch_master]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        fail "no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_${inst_name}_$pin_name"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Stitch chain k from the net starts[k] through its flops to the port
+# ends[k]. With a latch master, each chain ends on a lockup latch on the
+# block clock, which holds the last bit for half a cycle because the chain
+# goes on behind another clock gate.
+proc scan_stitch {starts ends clock_port latch_master strip_height} {
+    set block [ord::get_db_block]
     set clock [port_net $clock_port]
     set lengths {}
     set chain 0
-    foreach walk [order_chains [scan_flops] $chains $strip_height] {
-        set previous [port_net "$in_port\[$chain\]"]
+    foreach walk [order_chains [scan_flops] [llength $starts] $strip_height] {
+        set previous [lindex $starts $chain]
         foreach flop $walk {
             set si [$flop findITerm SI]
             if {[$si getNet] ne "NULL"} {
@@ -189,24 +215,26 @@ proc scan_stitch {chains in_port out_port clock_port latch_master strip_height} 
             }
         }
 
-        set latch [odb::dbInst_create $block $latch_cell "scan_lockup_$chain"]
-        [$latch findITerm D] connect $previous
-        [$latch findITerm CLK] connect $clock
-        lassign [[lindex $walk end] getLocation] x y
-        $latch setLocation $x $y
-        $latch setPlacementStatus PLACED
+        if {$latch_master ne ""} {
+            set latch [odb::dbInst_create $block [[ord::get_db] findMaster $latch_master] "scan_lockup_$chain"]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm CLK] connect $clock
+            lassign [[lindex $walk end] getLocation] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            set previous [odb::dbNet_create $block "scan_chain${chain}_out"]
+            [$latch findITerm Q] connect $previous
+        }
 
-        set out_bterm [$block findBTerm "$out_port\[$chain\]"]
+        set out_bterm [$block findBTerm [lindex $ends $chain]]
         set old [$out_bterm getNet]
         $out_bterm disconnect
         remove_idle_tie $old
-        set out_net [odb::dbNet_create $block "scan_chain${chain}_out"]
-        $out_bterm connect $out_net
-        [$latch findITerm Q] connect $out_net
+        $out_bterm connect $previous
 
         lappend lengths [llength $walk]
         incr chain
     }
-    puts "Scan: $chains chains of $lengths flops, each ending on a lockup latch"
+    puts "Scan: [llength $starts] chains of $lengths flops"
     return $lengths
 }

@@ -57,19 +57,3 @@ foreach half $mid_transpose {
 # corner: bank 0 mirrored with pins east, bank 1 on the east edge, pins west.
 place_flush [lindex $twiddle_banks 0] [expr {$width * 0.62}] south MY
 place_flush [lindex $twiddle_banks 1] east south R0
-
-# ----------------------------------------------------------------------------
-# Port pins
-# ----------------------------------------------------------------------------
-
-# West edge, north to south, each bus in a section of its own. Twiddle
-# writes enter at the south end, nearest the twiddle banks.
-spread_pins west M4 [expr {$height - 1.0}] 1.0 {
-    clock    {clk}
-    control  {rst_n test_mode scan_en scan_in* scan_out*}
-    bist     {bist_*}
-    status   {sts_*}
-    ingress  {ing_*}
-    egress   {egr_*}
-    twiddle  {twd_*}
-}

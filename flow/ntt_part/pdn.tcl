@@ -25,7 +25,8 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE \
     -orient {R0 MX MY R180} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
-pdngen
+# Supply pins are only the strap sections below, so the grid adds none
+pdngen -dont_add_pins
 
 # ----------------------------------------------------------------------------
 # Supply pins

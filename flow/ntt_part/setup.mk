@@ -25,7 +25,7 @@ export SCAN_CHAINS   := 4
 
 FLOORPLAN_SCRIPTS  := flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/macros.tcl \
                       flow/lib/pins.tcl flow/lib/taps.tcl flow/lib/scan.tcl flow/lib/power.tcl \
-                      $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+                      $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pins.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) \
                       $(PIN_LAYERS) $(TAP_DISTANCE) $(SCAN_CHAINS)
 
