@@ -204,7 +204,7 @@ module apb_regs (
     end
   end
 
-  // The request kind is held with the request
+  // Request kind
   always_ff @(posedge pclk) begin
     if (ctrl_start) begin
       start_bist <= ctrl_bist;
@@ -228,7 +228,7 @@ module apb_regs (
                    | (pwrite & hit_config & job_busy_view)
                    | (pwrite & hit_ctrl & (ctrl_both | ((ctrl_job | ctrl_bist) & reset_sync)));
 
-  // Writes take effect in the access phase of an error-free transfer
+  // Write strobe
   assign write_ok = access & transfer_open & pwrite & pready & !pslverr;
 
   function automatic logic [31:0] merge(logic [31:0] old_value, logic [31:0] new_value, logic [3:0] strobe);
@@ -284,7 +284,7 @@ module apb_regs (
     end
   end
 
-  // Interrupt status, set wins over a clear in the same cycle
+  // Interrupt status; a completion wins over a clear in the same cycle
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       irq_status <= 2'd0;

@@ -108,9 +108,9 @@ module seq
     end
   end
 
-  // The register file holds the request kind and the configuration while
-  // the request is up, so they are sampled as the synchronized request
-  // arrives and decided on in the next cycle
+  // The request kind and the configuration are held while the request is
+  // up; they are sampled as the synchronized request arrives and decided on
+  // in the next cycle
   assign request_new = request_sync & request_armed & !start_ack & !decide;
 
   always_ff @(posedge clk) begin
