@@ -12,7 +12,7 @@ run_hook setup
 # from scan_in[k] to scan_out[k] and ends on a lockup latch.
 set density      [env_value PLACE_DENSITY 0.70]
 set setup_repair 1
-set strip_height 5.0
+set scan_order   {bands 5.0}
 set scan_starts  {}
 set scan_ends    {}
 for {set chain 0} {$chain < [env_value SCAN_CHAINS 4]} {incr chain} {
@@ -27,7 +27,7 @@ source $block_dir/place.tcl
 # ----------------------------------------------------------------------------
 
 global_placement -density $density
-scan_stitch $scan_starts $scan_ends [env_value SCAN_CLOCK_PORT clk] $scan_latch $strip_height
+scan_stitch $scan_starts $scan_ends [env_value SCAN_CLOCK_PORT clk] $scan_latch $scan_order
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement

@@ -190,16 +190,61 @@ proc pin_net {inst_name pin_name} {
     return $net
 }
 
+# Chains take equal shares of the flops in sectors of a fan around the
+# apex, where the chain ports are. Each chain walks out along one half of
+# its sector and back along the other, so that its first and last flops lie
+# near the ports and the long hops fall between flops.
+proc order_chains_fan {flops chains apex_x apex_y} {
+    set pi [expr {acos(-1)}]
+    set placed {}
+    foreach inst $flops {
+        lassign [inst_center $inst] x y
+        set angle [expr {atan2($y - $apex_y, $x - $apex_x)}]
+        set radius [expr {hypot($x - $apex_x, $y - $apex_y)}]
+        lappend placed [list $inst $angle $radius]
+    }
+    set placed [lsort -real -index 1 $placed]
+    set count [llength $placed]
+    set ordered {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set sector [lrange $placed [expr {$chain * $count / $chains}] \
+            [expr {($chain + 1) * $count / $chains - 1}]]
+        set half [expr {[llength $sector] / 2}]
+        set outward [lsort -real -increasing -index 2 [lrange $sector 0 [expr {$half - 1}]]]
+        set inward [lsort -real -decreasing -index 2 [lrange $sector $half end]]
+        lappend ordered [lmap entry [concat $outward $inward] {lindex $entry 0}]
+    }
+    return $ordered
+}
+
+# Centre of the pins of the given ports, in microns
+proc ports_centre {names} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $names {
+        set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+        set sum_x [expr {$sum_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+    return [list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]]
+}
+
 # Stitch chain k from the net starts[k] through its flops to the port
 # ends[k]. With a latch master, each chain ends on a lockup latch on the
 # block clock, which holds the last bit for half a cycle because the chain
 # goes on behind another clock gate.
-proc scan_stitch {starts ends clock_port latch_master strip_height} {
+# The order is bands (strip height in um) or fan (ports at the apex).
+proc scan_stitch {starts ends clock_port latch_master order} {
     set block [ord::get_db_block]
     set clock [port_net $clock_port]
+    if {[lindex $order 0] eq "fan"} {
+        set walks [order_chains_fan [scan_flops] [llength $starts] {*}[ports_centre $ends]]
+    } else {
+        set walks [order_chains [scan_flops] [llength $starts] [lindex $order 1]]
+    }
     set lengths {}
     set chain 0
-    foreach walk [order_chains [scan_flops] [llength $starts] $strip_height] {
+    foreach walk $walks {
         set previous [lindex $starts $chain]
         foreach flop $walk {
             set si [$flop findITerm SI]

@@ -2,5 +2,6 @@
 # place.tcl - partition placement settings
 # ============================================================================
 
-# Flops of one chain are walked in strips of about this height (um).
-set strip_height 5.0
+# The chain ports sit together near the north end of the port edge, and
+# their budgets leave little for wire, so every chain starts and ends there.
+set scan_order fan
