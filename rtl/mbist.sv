@@ -101,14 +101,12 @@ module mbist (
       address <= '0;
       write_phase <= 1'b0;
       compare <= 1'b0;
-      bist_done <= 1'b0;
     end else if (start_go) begin
       running <= 1'b1;
       element <= '0;
       address <= '0;
       write_phase <= 1'b0;
       compare <= 1'b0;
-      bist_done <= 1'b0;
     end else if (running && !select_q) begin
       running <= 1'b0;
       compare <= 1'b0;
@@ -129,7 +127,6 @@ module mbist (
       end
     end else if (compare) begin
       compare <= 1'b0;
-      bist_done <= 1'b1;
     end
   end
 
@@ -155,13 +152,17 @@ module mbist (
     mismatch[9] = |(twiddle_data[1] ^ {64{expect_ones}});
   end
 
-  always_ff @(posedge engine_clk) begin
+  // Results leave on the ungated clock, so the ports see no gate delay
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_fail <= '0;
+      bist_done <= 1'b0;
     end else if (start_go) begin
       bist_fail <= '0;
+      bist_done <= 1'b0;
     end else if (compare) begin
       bist_fail <= bist_fail | mismatch;
+      bist_done <= ~running;
     end
   end
 

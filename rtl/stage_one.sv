@@ -73,7 +73,7 @@ module stage_one
 
   assign load_start = ~load_active & ~load_landing & ~next_full & ((load_group != 2'd0) | load_ready);
   assign load_take = load_start & (load_group == 2'd0);
-  assign slot_release = group_read & (load_group == 2'd3);
+  assign slot_release = load_landing & (load_group == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,18 +141,57 @@ module stage_one
   logic             last_of_half;
   logic             last_of_group;
   logic             last_of_column;
+  logic             transfer;
   logic             start_now;
   logic             continue_now;
-  logic             transfer;
+
+  logic             transfer_q;
+  logic             start_q;
+  logic             swap_q;
+  logic             issue_next;
+  logic             ending_next;
+  logic             group_end_next;
+  logic             column_end_next;
+  logic             full_next;
+  logic             open_next;
+  logic             half_next;
+  logic             start_next;
+  logic             continue_next;
 
   assign last_of_half = issue_valid & (issue_c == 3'd7);
   assign last_of_group = last_of_half & issue_odd;
   assign last_of_column = last_of_group & (issue_group == 2'd3);
 
+  // Operand moves are decided a cycle ahead, so that the 2,048 register
+  // enables hang off flops. The slot and mid-half conditions are taken a
+  // cycle early; they only turn favourable in between, never back.
+  assign transfer = transfer_q;
+  assign start_now = transfer_q & start_q;
+  assign continue_now = transfer_q & ~start_q;
+
+  assign issue_next = transfer | (issue_valid & ~last_of_group);
+  assign ending_next = issue_valid & (issue_c == 3'd6);
+  assign group_end_next = ending_next & issue_odd;
+  assign column_end_next = group_end_next & (issue_group == 2'd3);
+  assign full_next = (next_full & ~transfer) | load_landing;
+  assign open_next = start_now | (column_open & ~last_of_column);
+  assign half_next = half ^ start_now;
+
   // A new column needs its first pair group, a result slot and a free mid half
-  assign start_now = next_full & result_free & ~mid_busy[~half] & (last_of_column | ~column_open);
-  assign continue_now = next_full & column_open & ((last_of_group & (issue_group != 2'd3)) | ~issue_valid);
-  assign transfer = start_now | continue_now;
+  assign start_next = full_next & result_free & ~mid_busy[~half_next] & (column_end_next | (~issue_next & ~open_next));
+  assign continue_next = full_next & ((group_end_next & (issue_group != 2'd3)) | (~issue_next & open_next));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_q <= 1'b0;
+      start_q <= 1'b0;
+      swap_q <= 1'b0;
+    end else begin
+      transfer_q <= start_next | continue_next;
+      start_q <= start_next;
+      swap_q <= ending_next & ~issue_odd;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,7 +241,7 @@ module stage_one
     if (transfer) begin
       operand <= next_even;
       odd_hold <= next_odd;
-    end else if (last_of_half && !issue_odd) begin
+    end else if (swap_q) begin
       operand <= odd_hold;
     end
   end
@@ -214,7 +253,7 @@ module stage_one
   // Radix-8 stage and inter-stage rotation
   // ---------------------------------------------------------------------------
   logic [6:0]           issue_tag;
-  logic [TAG_DEPTH-1:0] tag_valid;
+  logic [TAG_DEPTH-2:0] tag_valid;
   logic [6:0]           tag_pipe [TAG_DEPTH];
   logic [6:0]           shift_tag;
   logic [6:0]           write_tag;
@@ -228,7 +267,10 @@ module stage_one
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[TAG_DEPTH-2:0], issue_valid};
+      tag_valid[0] <= issue_valid;
+      for (int i = 1; i < TAG_DEPTH - 1; i++) begin
+        tag_valid[i] <= tag_valid[i-1];
+      end
     end
   end
 

@@ -33,8 +33,6 @@ module stage_two
   output logic             out_done
 );
 
-  localparam int TAG_DEPTH = R8_LATENCY + GL_MUL_LATENCY;
-
   // Stage one may refill a mid half once the reads of the column in it have
   // reached this group. Reads then run one a cycle to the column end, ahead of
   // the new writes to every word; at two cycles a product they must reach group 7.
@@ -134,9 +132,20 @@ module stage_two
   logic             start_now;
   logic             continue_now;
 
+  logic             transfer_q;
+  logic             start_q;
+  logic             issue_next;
+  logic             group_end_next;
+  logic             column_end_next;
+  logic             full_next;
+  logic             half_next;
+  logic             start_next;
+  logic             continue_next;
+
   if (MUL_CYCLES == 1) begin : g_full_rate
     assign issue_fire = issue_valid;
     assign slot_end = issue_valid;
+    assign group_end_next = issue_valid & (issue_d == 3'd6);
   end else begin : g_half_rate
     logic pace;
 
@@ -149,15 +158,36 @@ module stage_two
     end
     assign issue_fire = issue_valid & ~pace;
     assign slot_end = issue_valid & pace;
+    assign group_end_next = issue_valid & (issue_d == 3'd7) & ~pace;
   end
 
   assign last_of_group = slot_end & (issue_d == 3'd7);
   assign last_of_column = last_of_group & (issue_group == 3'd7);
 
+  // Operand moves are decided a cycle ahead, so that the register enables
+  // hang off flops. The output half is taken as busy a cycle longer.
+  assign transfer = transfer_q;
+  assign start_now = transfer_q & start_q;
+  assign continue_now = transfer_q & ~start_q;
+
+  assign issue_next = transfer | (issue_valid & ~last_of_group);
+  assign column_end_next = group_end_next & (issue_group == 3'd7);
+  assign full_next = (next_full & ~transfer) | last_read;
+  assign half_next = issue_half ^ start_now;
+
   // A column starts with group 0 read and its output half free
-  assign start_now = next_full & ~out_busy[~issue_half] & (~issue_valid | last_of_column);
-  assign continue_now = last_of_group & (issue_group != 3'd7);
-  assign transfer = start_now | continue_now;
+  assign start_next = full_next & ~out_busy[~half_next] & (column_end_next | ~issue_next);
+  assign continue_next = group_end_next & (issue_group != 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_q <= 1'b0;
+      start_q <= 1'b0;
+    end else begin
+      transfer_q <= start_next | continue_next;
+      start_q <= start_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,48 +240,65 @@ module stage_two
   // ---------------------------------------------------------------------------
   // Radix-8 stage, twiddle read and multiply
   // ---------------------------------------------------------------------------
-  logic [9:0]           issue_tag;
-  logic [TAG_DEPTH-1:0] tag_valid;
-  logic [9:0]           tag_pipe [TAG_DEPTH];
-  logic                 twiddle_valid;
-  logic [9:0]           twiddle_tag;
-  logic [9:0]           write_tag;
+  // The twiddle read leaves from the front of the tag pipe, one cycle before
+  // the sum leaves the stage, so R8_LATENCY must be at least 2.
+  localparam int FRONT_DEPTH = R8_LATENCY - 1;
+  localparam int BACK_DEPTH  = GL_MUL_LATENCY + 1;
 
-  logic                 sum_valid;
-  logic [63:0]          sum;
+  logic [9:0]             issue_tag;
+  logic [FRONT_DEPTH-1:0] front_valid;
+  logic [9:0]             front_pipe [FRONT_DEPTH];
+  logic [BACK_DEPTH-2:0]  back_valid;
+  logic [6:0]             back_pipe [BACK_DEPTH];
+  logic [9:0]             twiddle_tag;
+  logic [6:0]             write_tag;
 
-  // X[c + 8d] with its half and twiddle descriptor {bank, row}
+  logic                   sum_valid;
+  logic [63:0]            sum;
+
+  // X[c + 8d] with its half, then the twiddle descriptor {bank, row}
   assign issue_tag = {issue_half, issue_d, issue_group, descriptor};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_valid <= '0;
+      front_valid <= '0;
+      back_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[TAG_DEPTH-2:0], issue_fire};
+      front_valid[0] <= issue_fire;
+      for (int i = 1; i < FRONT_DEPTH; i++) begin
+        front_valid[i] <= front_valid[i-1];
+      end
+      back_valid[0] <= front_valid[FRONT_DEPTH-1];
+      for (int i = 1; i < BACK_DEPTH - 1; i++) begin
+        back_valid[i] <= back_valid[i-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_fire) begin
-      tag_pipe[0] <= issue_tag;
+      front_pipe[0] <= issue_tag;
     end
-    for (int i = 1; i < TAG_DEPTH; i++) begin
-      if (tag_valid[i-1]) begin
-        tag_pipe[i] <= tag_pipe[i-1];
+    for (int i = 1; i < FRONT_DEPTH; i++) begin
+      if (front_valid[i-1]) begin
+        front_pipe[i] <= front_pipe[i-1];
       end
     end
   end
 
-  // The twiddle read is issued one cycle before the sum leaves the stage
-  if (R8_LATENCY > 1) begin : g_twiddle_tag
-    assign twiddle_valid = tag_valid[R8_LATENCY-2];
-    assign twiddle_tag = tag_pipe[R8_LATENCY-2];
-  end else begin : g_twiddle_issue
-    assign twiddle_valid = issue_fire;
-    assign twiddle_tag = issue_tag;
+  always_ff @(posedge clk) begin
+    if (front_valid[FRONT_DEPTH-1]) begin
+      back_pipe[0] <= front_pipe[FRONT_DEPTH-1][9:3];
+    end
+    for (int i = 1; i < BACK_DEPTH; i++) begin
+      if (back_valid[i-1]) begin
+        back_pipe[i] <= back_pipe[i-1];
+      end
+    end
   end
 
-  assign twiddle_read = twiddle_valid;
+  assign twiddle_tag = front_pipe[FRONT_DEPTH-1];
+  assign twiddle_read = front_valid[FRONT_DEPTH-1];
   assign twiddle_bank = twiddle_tag[2];
   assign twiddle_address = {twiddle_tag[1:0], twiddle_tag[8:3]};
 
@@ -275,9 +322,9 @@ module stage_two
     .product   (out_write_data)
   );
 
-  assign write_tag = tag_pipe[TAG_DEPTH-1];
-  assign out_write_half = write_tag[9];
-  assign out_write_index = write_tag[8:3];
-  assign out_done = out_write & (write_tag[8:3] == 6'd63);
+  assign write_tag = back_pipe[BACK_DEPTH-1];
+  assign out_write_half = write_tag[6];
+  assign out_write_index = write_tag[5:0];
+  assign out_done = out_write & (write_tag[5:0] == 6'd63);
 
 endmodule
