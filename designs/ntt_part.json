@@ -27,8 +27,14 @@
     "rtl/ntt_part.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {"port": "clk", "period_ns": 0.714, "target_ns": 0.714}
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ntt_tb",
     "instance": "dut.u_part0",
@@ -53,27 +59,42 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=three",
-      "+test=idle",
-      "+test=bist",
-      "+test=stalls",
-      "+test=single",
-      "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=reset_both",
-      "+test=small",
-      "+test=multipass",
-      "+test=apb"
+      "+test=workload +seed=1",
+      "+test=three +seed=2",
+      "+test=idle +seed=3",
+      "+test=bist +seed=4",
+      "+test=stalls +seed=5",
+      "+test=single +seed=6",
+      "+test=reset_clk +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=reset_both +seed=9",
+      "+test=small +seed=10",
+      "+test=multipass +seed=11",
+      "+test=apb +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ntt_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ntt_part/setup.mk", "sdc": ["constraints/ntt_part.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ntt_part/setup.mk",
+    "sdc": [
+      "constraints/ntt_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
