@@ -642,6 +642,22 @@ module ntt_part_tb;
         run_bist(1 << fault);
       end
 
+      // Checks that must fire: the idle flag forced high during traffic, and
+      // an unknown tile address on an enabled access
+      "idle_forced": begin
+        add_pass(2, 1, 1);
+        wait_cycles(300);
+        force dut.sts_idle = 1'b1;
+        drain();
+      end
+
+      "unknown_address": begin
+        add_pass(2, 1, 1);
+        wait_cycles(300);
+        force dut.u_tile_store.g_bank[1].u_bank.address = 8'bx;
+        drain();
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test));
       end

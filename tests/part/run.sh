@@ -3,8 +3,8 @@
 # run.sh - partition testbench runs in both simulators
 # ============================================================================
 # Exits non-zero if any run fails, does not build or does not report a pass.
-# The four-state simulator is called through tools/unit_sim.sh. The last run
-# feeds the bench a wrong reference and passes only if the bench fails.
+# The four-state simulator is called through tools/unit_sim.sh. The last
+# runs feed the bench or the design a fault and pass only if they fail.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -100,17 +100,30 @@ run basic_w32  "$narrow" width32 +test=basic
 run stream_w32 "$narrow" width32 +test=stream
 run single_w32 "$narrow" width32 +test=single
 
-# A wrong reference must fail the bench
-log=$work/bad_reference.log
-if "$work/width64.verilator/bench" +test=basic +bad > "$log" 2>&1; then
-    echo "FAIL  bad_reference  the bench passed a wrong reference"
-    failures=$((failures + 1))
-elif grep -q "^ERROR.*column 0 pair 2" "$log"; then
-    echo "PASS  bad_reference  the bench failed as it must"
-else
-    echo "FAIL  bad_reference  the bench failed for another cause (see $log)"
-    failures=$((failures + 1))
-fi
+# Runs that must fail, each for its own cause
+must_fail() {
+    local name=$1
+    local pattern=$2
+    shift 2
+    local log=$work/$name.log
+    if "$@" > "$log" 2>&1; then
+        echo "FAIL  $name  passed, but must fail"
+        failures=$((failures + 1))
+    elif grep -q "$pattern" "$log"; then
+        echo "PASS  $name  failed as it must"
+    else
+        echo "FAIL  $name  failed for another cause (see $log)"
+        failures=$((failures + 1))
+    fi
+}
+
+must_fail bad_reference "^ERROR.*column 0 pair 2" \
+    "$work/width64.verilator/bench" +test=basic +bad
+must_fail idle_forced "ntt_part.sv.*ssertion" \
+    "$work/width64.verilator/bench" +test=idle_forced
+must_fail unknown_address "fakeram_256x128: unknown address" \
+    "$root/tools/unit_sim.sh" ntt_part_tb "$work/unknown_address.four_state" \
+    $(sources "$rtl/ntt_pkg.sv") +test=unknown_address
 
 if [ "$failures" -ne 0 ]; then
     echo "$failures partition runs failed"
