@@ -51,7 +51,7 @@ module stage_one
   logic [7:0][63:0] next_even;
   logic [7:0][63:0] next_odd;
 
-  // Pair group q, pair 4a + q sits in bank (a + q) mod 4; low word first
+  // Pair 4a + q of group q sits in bank (a + q) mod 4 at word 8s + a, and a < 4 is read first
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       bank_base[i] = 2'(i) - load_group;
@@ -163,8 +163,8 @@ module stage_one
   assign last_of_column = last_of_group & (issue_group == 2'd3);
 
   // Operand moves are decided a cycle ahead, so that the 2,048 register
-  // enables hang off flops. The slot and mid-half conditions are taken a
-  // cycle early; they only turn favourable in between, never back.
+  // enables hang off flops. The slot and mid-half conditions are sampled a
+  // cycle early, which is safe because in between they can only turn favourable.
   assign transfer = transfer_q;
   assign start_now = transfer_q & start_q;
   assign continue_now = transfer_q & ~start_q;

@@ -33,9 +33,10 @@ module stage_two
   output logic             out_done
 );
 
-  // Stage one may refill a mid half once the reads of the column in it have
-  // reached this group. Reads then run one a cycle to the column end, ahead of
-  // the new writes to every word; at two cycles a product they must reach group 7.
+  // Stage one may refill a mid half once the reads of the column in it reach
+  // this group. From there the reads run one a cycle to the end of the column
+  // and stay ahead of the new writes to every word. At two cycles a product
+  // they must first reach group 7.
   localparam logic [2:0] RELEASE_GROUP = (MUL_CYCLES == 1) ? 3'd6 : 3'd7;
 
   // ---------------------------------------------------------------------------
