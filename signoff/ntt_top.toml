@@ -2,7 +2,7 @@
 # ntt_top.toml - engine top sign-off configuration
 # ============================================================================
 
-include = "signoff/ntt_top.limits.toml"
+include = ["signoff/ntt_top.limits.toml", "signoff/ntt_top_bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -144,35 +144,3 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted in layout; the RTL ties scan_out low"
-
-# ============================================================================
-# Power
-# ============================================================================
-
-# Bumps on the first floorplan's 410 x 501 um die. VDD sits on a 50 um lattice
-# centred on the die, and VSS on the same lattice moved 25 um in x and y.
-[power]
-sources.VDD = [
-    ["M9",  17.5,  13.0], ["M9",  67.5,  13.0], ["M9", 117.5,  13.0], ["M9", 167.5,  13.0], ["M9", 217.5,  13.0], ["M9", 267.5,  13.0], ["M9", 317.5,  13.0], ["M9", 367.5,  13.0],
-    ["M9",  17.5,  63.0], ["M9",  67.5,  63.0], ["M9", 117.5,  63.0], ["M9", 167.5,  63.0], ["M9", 217.5,  63.0], ["M9", 267.5,  63.0], ["M9", 317.5,  63.0], ["M9", 367.5,  63.0],
-    ["M9",  17.5, 113.0], ["M9",  67.5, 113.0], ["M9", 117.5, 113.0], ["M9", 167.5, 113.0], ["M9", 217.5, 113.0], ["M9", 267.5, 113.0], ["M9", 317.5, 113.0], ["M9", 367.5, 113.0],
-    ["M9",  17.5, 163.0], ["M9",  67.5, 163.0], ["M9", 117.5, 163.0], ["M9", 167.5, 163.0], ["M9", 217.5, 163.0], ["M9", 267.5, 163.0], ["M9", 317.5, 163.0], ["M9", 367.5, 163.0],
-    ["M9",  17.5, 213.0], ["M9",  67.5, 213.0], ["M9", 117.5, 213.0], ["M9", 167.5, 213.0], ["M9", 217.5, 213.0], ["M9", 267.5, 213.0], ["M9", 317.5, 213.0], ["M9", 367.5, 213.0],
-    ["M9",  17.5, 263.0], ["M9",  67.5, 263.0], ["M9", 117.5, 263.0], ["M9", 167.5, 263.0], ["M9", 217.5, 263.0], ["M9", 267.5, 263.0], ["M9", 317.5, 263.0], ["M9", 367.5, 263.0],
-    ["M9",  17.5, 313.0], ["M9",  67.5, 313.0], ["M9", 117.5, 313.0], ["M9", 167.5, 313.0], ["M9", 217.5, 313.0], ["M9", 267.5, 313.0], ["M9", 317.5, 313.0], ["M9", 367.5, 313.0],
-    ["M9",  17.5, 363.0], ["M9",  67.5, 363.0], ["M9", 117.5, 363.0], ["M9", 167.5, 363.0], ["M9", 217.5, 363.0], ["M9", 267.5, 363.0], ["M9", 317.5, 363.0], ["M9", 367.5, 363.0],
-    ["M9",  17.5, 413.0], ["M9",  67.5, 413.0], ["M9", 117.5, 413.0], ["M9", 167.5, 413.0], ["M9", 217.5, 413.0], ["M9", 267.5, 413.0], ["M9", 317.5, 413.0], ["M9", 367.5, 413.0],
-    ["M9",  17.5, 463.0], ["M9",  67.5, 463.0], ["M9", 117.5, 463.0], ["M9", 167.5, 463.0], ["M9", 217.5, 463.0], ["M9", 267.5, 463.0], ["M9", 317.5, 463.0], ["M9", 367.5, 463.0],
-]
-sources.VSS = [
-    ["M9",  42.5,  38.0], ["M9",  92.5,  38.0], ["M9", 142.5,  38.0], ["M9", 192.5,  38.0], ["M9", 242.5,  38.0], ["M9", 292.5,  38.0], ["M9", 342.5,  38.0], ["M9", 392.5,  38.0],
-    ["M9",  42.5,  88.0], ["M9",  92.5,  88.0], ["M9", 142.5,  88.0], ["M9", 192.5,  88.0], ["M9", 242.5,  88.0], ["M9", 292.5,  88.0], ["M9", 342.5,  88.0], ["M9", 392.5,  88.0],
-    ["M9",  42.5, 138.0], ["M9",  92.5, 138.0], ["M9", 142.5, 138.0], ["M9", 192.5, 138.0], ["M9", 242.5, 138.0], ["M9", 292.5, 138.0], ["M9", 342.5, 138.0], ["M9", 392.5, 138.0],
-    ["M9",  42.5, 188.0], ["M9",  92.5, 188.0], ["M9", 142.5, 188.0], ["M9", 192.5, 188.0], ["M9", 242.5, 188.0], ["M9", 292.5, 188.0], ["M9", 342.5, 188.0], ["M9", 392.5, 188.0],
-    ["M9",  42.5, 238.0], ["M9",  92.5, 238.0], ["M9", 142.5, 238.0], ["M9", 192.5, 238.0], ["M9", 242.5, 238.0], ["M9", 292.5, 238.0], ["M9", 342.5, 238.0], ["M9", 392.5, 238.0],
-    ["M9",  42.5, 288.0], ["M9",  92.5, 288.0], ["M9", 142.5, 288.0], ["M9", 192.5, 288.0], ["M9", 242.5, 288.0], ["M9", 292.5, 288.0], ["M9", 342.5, 288.0], ["M9", 392.5, 288.0],
-    ["M9",  42.5, 338.0], ["M9",  92.5, 338.0], ["M9", 142.5, 338.0], ["M9", 192.5, 338.0], ["M9", 242.5, 338.0], ["M9", 292.5, 338.0], ["M9", 342.5, 338.0], ["M9", 392.5, 338.0],
-    ["M9",  42.5, 388.0], ["M9",  92.5, 388.0], ["M9", 142.5, 388.0], ["M9", 192.5, 388.0], ["M9", 242.5, 388.0], ["M9", 292.5, 388.0], ["M9", 342.5, 388.0], ["M9", 392.5, 388.0],
-    ["M9",  42.5, 438.0], ["M9",  92.5, 438.0], ["M9", 142.5, 438.0], ["M9", 192.5, 438.0], ["M9", 242.5, 438.0], ["M9", 292.5, 438.0], ["M9", 342.5, 438.0], ["M9", 392.5, 438.0],
-    ["M9",  42.5, 488.0], ["M9",  92.5, 488.0], ["M9", 142.5, 488.0], ["M9", 192.5, 488.0], ["M9", 242.5, 488.0], ["M9", 292.5, 488.0], ["M9", 342.5, 488.0], ["M9", 392.5, 488.0],
-]

@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bump_sources.py - top supply feed points from the bump lattice
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+PITCH = 50.0
+STRAP_CENTRES = (-1.0, 1.0)
+LAYER = "M9"
+
+
+def outline(setup):
+    sizes = {}
+    for line in open(setup):
+        found = re.match(r"^\s*export\s+(CORE_WIDTH|CORE_HEIGHT)\s*:?=\s*([0-9.]+)", line)
+        if found:
+            sizes[found.group(1)] = float(found.group(2))
+    return sizes["CORE_WIDTH"], sizes["CORE_HEIGHT"]
+
+
+def lattice(length, first):
+    points = []
+    position = first
+    while position < length:
+        points.append(position)
+        position += PITCH
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the top's [power] sources for sign-off.")
+    parser.add_argument("--setup", default="flow/ntt_top/setup.mk")
+    parser.add_argument("--output", default="signoff/ntt_top_bumps.toml")
+    args = parser.parse_args()
+
+    width, height = outline(args.setup)
+
+    # VDD bumps on a lattice centred on the die, VSS half a pitch off in x and y
+    first_vdd = (width / 2 % PITCH, height / 2 % PITCH)
+    first_vss = ((width / 2 + PITCH / 2) % PITCH, (height / 2 + PITCH / 2) % PITCH)
+
+    lines = [
+        "# " + "=" * 76,
+        "# ntt_top_bumps.toml - top supply feed points at the bumps",
+        "# " + "=" * 76,
+        f"# Written by scripts/bump_sources.py for a {width:g} x {height:g} um die; run it again after",
+        "# a change of the outline. Each bump feeds the pair of M9 straps under it.",
+        "",
+        "[power]",
+    ]
+    for net, (first_x, first_y) in (("VDD", first_vdd), ("VSS", first_vss)):
+        lines.append(f"sources.{net} = [")
+        for y in lattice(height, first_y):
+            row = [f'["{LAYER}", {x + offset:7.3f}, {y:7.3f}]'
+                   for x in lattice(width, first_x) for offset in STRAP_CENTRES]
+            lines.append("    " + ", ".join(row) + ",")
+        lines.append("]")
+
+    with open(args.output, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
