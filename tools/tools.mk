@@ -15,6 +15,11 @@ export FLOW_HOOKS := $(CURDIR)/tools/hooks
 
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
+
+# Sources read by the last synthesis of a build folder; the record lists
+# every file of the hierarchy, so a change elsewhere in the source folder
+# does not rerun this level.
+synth_sources = $(wildcard $(shell python3 tools/synth_sources.py $(1)/logs/1_synth.run.json))
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
                   $(filter-out $(SYNTH_CLOCK_GATE),$(foreach vt,R L SL,$(foreach size,1 2 2p67DC 3 4DC 4 5 5p33DC 6p67DC 8DC,ICGx$(size)_ASAP7_75t_$(vt))))
 
