@@ -92,7 +92,7 @@ $(BUILD)/scratch.sdc: flow/lib/scratch_sdc.tcl | $(BUILD)/logs
 # Each key holds the content of a stage's inputs and is rewritten only when
 # that content changes, so a stage reruns exactly when its inputs change.
 $(BUILD)/1_synth.key: $(SDC) $(BLOCK_VIEWS) FORCE | $(BUILD)/logs $(BUILD)/reports
-	@$(STAMP) $@ $(RTL_FILES) $(RTL_KEYS) $(SDC) $(SYNTH_SCRIPT) $(BLOCK_VIEWS) \
+	@$(STAMP) $@ $(RTL_FILES) $(or $(call synth_sources,$(BUILD)),$(RTL_KEYS)) $(SDC) $(SYNTH_SCRIPT) $(BLOCK_VIEWS) \
 	    --set "libs=$(notdir $(SYNTH_LIBS))" --set "dont_use=$(SYNTH_DONT_USE)" \
 	    --set "clock_gate=$(SYNTH_CLOCK_GATE)"
 

@@ -20,11 +20,11 @@ run_hook setup
 # Outline
 # ----------------------------------------------------------------------------
 
-# The width is a whole number of sites and M7 tracks, and the height of rows
-# and M4 tracks, so that mirrored copies keep pins and straps on track.
+# Sides are snapped to the block's steps in x and y (see its settings).
 set site_name [env_value PLACE_SITE asap7sc7p5t]
-set width  [snap $::env(CORE_WIDTH) 1.728]
-set height [snap $::env(CORE_HEIGHT) 2.16]
+lassign [env_value CORE_STEP {0.054 0.27}] step_x step_y
+set width  [snap $::env(CORE_WIDTH) $step_x]
+set height [snap $::env(CORE_HEIGHT) $step_y]
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $width $height] \
     -core_area [list 0 0 $width $height]

@@ -33,7 +33,7 @@ scan_stitch $scan_starts $scan_ends [env_value SCAN_CLOCK_PORT clk] $scan_latch 
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $density
+global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 report_worst_slack -max
 

@@ -17,6 +17,9 @@ SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 
 export CORE_WIDTH    := 176.256
 export CORE_HEIGHT   := 142.56
+# Whole sites and M7 tracks across, whole rows and M4 tracks up, so that
+# mirrored copies keep their pins and straps on the top's tracks
+export CORE_STEP     := 1.728 2.16
 export SIGNAL_LAYERS := M2-M6
 export CLOCK_LAYERS  := M4-M6
 export PIN_LAYERS    := M4 M6
@@ -26,7 +29,7 @@ export SCAN_CHAINS   := 4
 FLOORPLAN_SCRIPTS  := flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/macros.tcl \
                       flow/lib/pins.tcl flow/lib/taps.tcl flow/lib/scan.tcl flow/lib/power.tcl \
                       $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pins.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
-FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) \
+FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_STEP) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) \
                       $(PIN_LAYERS) $(TAP_DISTANCE) $(SCAN_CHAINS)
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,66 @@
+# ============================================================================
+# setup.mk - top sources, outline and stage settings
+# ============================================================================
+
+TOP       := ntt_top
+RTL_DIR   := rtl
+RTL_FILES := rtl/ntt_pkg.sv rtl/spine_pkg.sv rtl/$(TOP).sv
+RTL_KEYS  := $(sort $(wildcard $(RTL_DIR)/*.sv))
+MACROS    :=
+
+# The partitions are hardened once and placed six times.
+HARD_BLOCKS      := ntt_part
+SYNTH_BLACKBOXES := ntt_part
+BLOCK_LEFS       := build/ntt_part/views/ntt_part.lef
+BLOCK_SLOW_LIBS  := build/ntt_part/views/ntt_part_slow.lib
+BLOCK_TYP_LIBS   := build/ntt_part/views/ntt_part_typ.lib
+BLOCK_FAST_LIBS  := build/ntt_part/views/ntt_part_fast.lib
+
+SCRATCH_PERIOD   := 714
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_WIDTH    := 392.256
+export CORE_HEIGHT   := 475.632
+# Whole sites and M7 tracks across, M4 tracks up
+export CORE_STEP     := 1.728 0.048
+export SIGNAL_LAYERS := M2-M7
+export CLOCK_LAYERS  := M4-M7
+export PIN_LAYERS    := M4 M6
+export TAP_DISTANCE  := 25
+export SCAN_CHAINS   := 8
+
+FLOORPLAN_SCRIPTS  := flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/macros.tcl \
+                      flow/lib/pins.tcl flow/lib/taps.tcl flow/lib/scan.tcl flow/lib/power.tcl \
+                      $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pins.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_STEP) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) \
+                      $(PIN_LAYERS) $(TAP_DISTANCE) $(SCAN_CHAINS)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY := 0.60
+
+PLACE_SCRIPTS  := flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl \
+                  $(BLOCK_DIR)/place.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+PLACE_SETTINGS := $(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+CTS_SCRIPTS    := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+CTS_SETTINGS   :=
+ROUTE_SCRIPTS  := flow/lib/common.tcl flow/lib/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+VIEW_STAGE   := 5_route
+VIEW_CORNERS := slow typ fast
