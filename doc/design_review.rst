@@ -121,8 +121,9 @@ R24   A twiddle bank freed on a flag of current reads   lesser    A bank is free
 2  Further cases
 ==================
 
-A second reading of the plan found the four further cases below, which were
-fixed in the same way.
+A second reading of the plan found the cases N1 to N4 below, which were fixed
+in the same way. N5 was found when the partition was first measured, and
+changed the plan's flow-control rule.
 
 ====  ================================================  ========  ==========================================  ==================================
 Id    Failing case                                      Severity  Fix                                         Covered by
@@ -142,5 +143,10 @@ N4    A job start accepted while BIST runs sends data   serious   Rejected with 
       into macros under test.                                     until the BIST select is released. Both
                                                                   starts are decided at one point in the clk
                                                                   domain.
+N5    Stage one waiting until its mid-transpose half    serious   The half counts as free once stage two      partition testbench stream run
+      is read out completely gives 68 to 71 cycles a              issues the first read of its group 6        (zero stage-one stalls), bench run
+      column, against the 64 that six partitions                  (group 7 below MUL_WIDTH 64); stage two's   test=workload
+      need to match the link.                                     remaining reads then stay ahead of the
+                                                                  refill's writes.
 ====  ================================================  ========  ==========================================  ==================================
 

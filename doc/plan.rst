@@ -204,8 +204,8 @@ below.
 Step             Starts a column only when
 ===============  ==================================================================
 Stage one        the column is complete in its input slot, a result slot is free
-                 (and is reserved now), and the mid-transpose half it writes has
-                 been read out by stage two
+                 (and is reserved now), and the mid-transpose half it writes
+                 will be free (see below)
 Stage two        its mid-transpose half is complete, and the output-transpose
                  half it writes has been written back
 Write-back       its output-transpose half is complete
@@ -215,6 +215,14 @@ Egress           the column has been announced by ``sts_col_done``
 An input slot is released (``sts_slot_free``) once stage one has read all of
 it. Write-back has the lowest bank priority and pulses ``sts_col_done`` after
 its last pair. A result slot is released after egress has read its 32nd pair.
+
+A mid-transpose half counts as free once stage two has issued the first read
+of its group 6 (group 7 when MUL_WIDTH is below 64). From there stage two
+reads one word a cycle (one each two cycles below 64) without a stall, and
+the refill writes Z[b][c] in b-major order at least ten cycles after it
+starts, so every word that stage two still has to read is read before the
+refill writes it. Waiting until the half is read out completely gives 68 to
+71 cycles a column, which misses the 64-cycle target.
 
 The stage-two rule matters with one partition enabled. Beat-wide ingress and
 egress then take three banks in most cycles, and write-back can starve. Stage
