@@ -12,6 +12,7 @@ run_hook setup
 # from scan_in[k] to scan_out[k] and ends on a lockup latch.
 set density      [env_value PLACE_DENSITY 0.70]
 set setup_repair 1
+set routability  0
 set scan_order   {bands 5.0}
 set scan_starts  {}
 set scan_ends    {}
@@ -33,7 +34,7 @@ scan_stitch $scan_starts $scan_ends [env_value SCAN_CLOCK_PORT clk] $scan_latch 
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $density
+global_placement -timing_driven {*}[expr {$routability ? "-routability_driven" : ""}] -density $density
 estimate_parasitics -placement
 report_worst_slack -max
 

@@ -28,7 +28,7 @@ foreach {group count} {tile_banks 4 twiddle_banks 2 mid_transpose 2 out_transpos
 set macro_halo_x 1.0
 set macro_halo_y 1.0
 set port_strip   20.0
-set pin_channel  10.0
+set pin_channel  8.0
 
 # Tile store along the north edge next to the port strip, pins west, so that
 # ingress writes and egress reads cross only the port strip.
