@@ -5,12 +5,15 @@
 CI_OUT       := build/ci
 CI_THREADS   := 4
 CI_LEVELS    := ntt_part ntt_top
-CI_FUNCTION  := lock,design,bench
+CI_FUNCTION  := lock,design,bench,mutants
+CI_LAYOUT    := placement,macros,grid,routing,slack
 CI_FLOW_GOAL ?= all
 CI_JOBS      := 3
 PENDING      := signoff/pending
 
-.PHONY: ci ci-steps ci-clean $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-flow-$(level) ci-early-$(level) ci-floorplan-$(level))
+CI_STEPS     := bench flow early layout floorplan
+
+.PHONY: ci ci-steps ci-clean $(foreach step,$(CI_STEPS),$(CI_LEVELS:%=ci-$(step)-%))
 
 # Each step records pass, open or fail and never stops the others. A failure
 # that signoff/pending lists under the step's key is open; a listed step that
@@ -38,7 +41,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed, $$opened skipped"; \
 	test $$failed -eq 0
 
-ci-steps: $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-flow-$(level) ci-early-$(level) ci-floorplan-$(level))
+ci-steps: $(foreach step,$(CI_STEPS),$(CI_LEVELS:%=ci-$(step)-%))
 
 ci-clean:
 	rm -rf $(CI_OUT)
@@ -67,6 +70,15 @@ ci_early_input = $(firstword $(wildcard build/$(1)/3_place.def build/$(1)/1_synt
 
 $(CI_LEVELS:%=ci-early-%): ci-early-%: ci-flow-%
 	$(call ci_step,ci/early/$*,signoff run signoff/$*.toml --early $(call ci_early_input,$*) -j $(CI_THREADS) --out $(CI_OUT)/early_$*)
+
+# ----------------------------------------------------------------------------
+# Routed layout: legal placement, supplies, routes and slack
+# ----------------------------------------------------------------------------
+
+# signoff/pending names each routed miss that may stand
+$(CI_LEVELS:%=ci-layout-%): ci-layout-%: ci-flow-%
+	$(call ci_step,ci/layout/$*,test -f build/$*/5_route.def && \
+	    signoff run signoff/$*.toml --only $(CI_LAYOUT) -j $(CI_THREADS) --out $(CI_OUT)/layout_$*)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets, on the furthest layout of each level
