@@ -451,9 +451,33 @@ module ntt_tb;
     wait_job(5000);
     apb::check(STATUS, 32'h0, BIST_BUSY);
 
-    // Second BIST after traffic, then a job on the tested macros
+    // Second BIST after traffic
     apb::wait_status(ENGINE_IDLE, ENGINE_IDLE, 20, "an idle engine");
     run_bist(1'b0);
+
+    // rst_n aborts a BIST and clears its results, and the next one passes
+    apb::write_ok(CTRL, BIST_START);
+    repeat ($urandom_range(200, 2000)) @(posedge clk);
+    pulse_rst_n(32);
+    apb::wait_status(CLK_IN_RESET | BIST_BUSY, 32'h0, 20, "the aborted BIST to end");
+    apb::check(BIST_FAIL_0, 32'h0);
+    apb::check(BIST_FAIL_1, 32'h0);
+    apb::write_ok(IRQ_STATUS, BIST_DONE);
+    run_bist(1'b0);
+
+    // presetn during a BIST, which still ends and reports
+    apb::write_ok(CTRL, BIST_START);
+    repeat ($urandom_range(200, 2000)) @(posedge clk);
+    pulse_presetn(8);
+    apb::check(IRQ_ENABLE, 32'h0);
+    apb::wait_irq_status(BIST_DONE, 2000, "BIST_DONE after presetn");
+    apb::check(STATUS, BIST_PASS, BIST_PASS | BIST_BUSY | JOB_BUSY);
+    apb::check(BIST_FAIL_0, 32'h0);
+    apb::check(BIST_FAIL_1, 32'h0);
+    apb::write_ok(IRQ_STATUS, BIST_DONE);
+    apb::write_ok(IRQ_ENABLE, JOB_DONE | BIST_DONE);
+
+    // A job on the tested macros
     new_job(1, 6'h3F);
     set_pass(0, 5, 3, stimulus::root());
     run_job(5000);
@@ -523,6 +547,7 @@ module ntt_tb;
     bit          error;
     bit          aborted;
     logic [31:0] data;
+    logic [5:0]  mask;
 
     // Long clk reset seen from the APB side
     fork
@@ -556,20 +581,32 @@ module ntt_tb;
     apb::wait_status(CLK_IN_RESET, 32'h0, 20, "the clk side to leave reset");
     apb::check(STATUS, 32'h0, JOB_BUSY);
 
-    // Mid-traffic reset of exactly the minimum length
+    // Mid-traffic resets of exactly the minimum length, at varied points of
+    // jobs on varied partitions. The last one is followed at once by a start.
     apb::write_ok(IRQ_ENABLE, JOB_DONE);
     irq_job_enabled = 1'b1;
-    new_job(1, 6'h3F);
-    set_pass(0, 12, 16, stimulus::root());
-    load_random_passes();
-    program_job();
-    start_job();
-    wait_received(500);
-    u_sink.stall = ($urandom_range(1) == 1);
-    repeat ($urandom_range(40)) @(posedge clk);
-    job_active = 1'b0;
-    pulse_rst_n(32);
-    u_sink.stall = 1'b0;
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        apb::wait_status(CLK_IN_RESET, 32'h0, 20, "the clk side to leave reset");
+        apb::write_ok(IRQ_STATUS, JOB_DONE);
+      end
+      if (round < 3) begin
+        do mask = 6'($urandom); while (mask == 6'h0);
+        new_job(1, mask);
+        set_pass(0, $urandom_range(2, 8), $urandom_range(1, 16), stimulus::root());
+      end else begin
+        new_job(1, 6'h3F);
+        set_pass(0, 12, 16, stimulus::root());
+      end
+      load_random_passes();
+      program_job();
+      start_job();
+      repeat ($urandom_range(200, 1500)) @(posedge clk);
+      u_sink.stall = ($urandom_range(1) == 1);
+      job_active = 1'b0;
+      pulse_rst_n(32);
+      u_sink.stall = 1'b0;
+    end
 
     // A start in the first pclk cycle after the release is too early
     apb::write(CTRL, JOB_START, error, 4'hF, 1'b1);
