@@ -103,12 +103,6 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 # ============================================================================
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode blocks the reset synchronizers' clear in shift, and reset is then loaded through the chains"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 reason = "outside resets, asserted asynchronously and released through their own reset synchronizers"
@@ -134,6 +128,15 @@ reason = "status levels, each read by the register file through its own synchron
 scheme = "qualified"
 from   = ["u_seq.start_reject$*", "u_seq.bist_result*"]
 reason = "start_reject is read with the synchronized acknowledge; the BIST results hold while BIST done is up and are copied on its synchronized rise"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are 32-bit words at aligned addresses, and the register file ignores PPROT"
 
 # ============================================================================
 # Scan
