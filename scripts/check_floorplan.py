@@ -50,7 +50,7 @@ UPRIGHT = {"N", "S", "FN", "FS"}
 FLOPS = ["SDF*", "DFF*"]
 LATCHES = ["DLL*", "DHL*"]
 FEEDTHROUGH = {"BUF*": ("A", "Y"), "HB*": ("A", "Y"), "INV*": ("A", "Y"), "CKINV*": ("A", "Y")}
-SKIPPED_CELLS = ["TAPCELL*", "FILLER*", "FILLERxp5*", "DECAP*"]
+SKIPPED_CELLS = ["TAPCELL*", "FILLER*", "DECAP*"]
 
 
 def matches(name, patterns):
