@@ -13,7 +13,7 @@ PENDING      := signoff/pending
 
 CI_STEPS     := bench flow early layout floorplan
 
-.PHONY: ci ci-steps ci-clean $(foreach step,$(CI_STEPS),$(CI_LEVELS:%=ci-$(step)-%))
+.PHONY: ci ci-steps ci-clean ci-bumps $(foreach step,$(CI_STEPS),$(CI_LEVELS:%=ci-$(step)-%))
 
 # Each step records pass, open or fail and never stops the others. A failure
 # that signoff/pending lists under the step's key is open; a listed step that
@@ -41,7 +41,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed, $$opened skipped"; \
 	test $$failed -eq 0
 
-ci-steps: $(foreach step,$(CI_STEPS),$(CI_LEVELS:%=ci-$(step)-%))
+ci-steps: $(foreach step,$(CI_STEPS),$(CI_LEVELS:%=ci-$(step)-%)) ci-bumps
 
 ci-clean:
 	rm -rf $(CI_OUT)
@@ -89,3 +89,10 @@ ci_layout = $(firstword $(wildcard build/$(1)/5_route.def) build/$(1)/3_place.de
 $(CI_LEVELS:%=ci-floorplan-%): ci-floorplan-%: ci-flow-%
 	$(call ci_step,ci/floorplan/$*,python3 scripts/check_floorplan.py $* $(call ci_layout,$*) \
 	    --settings flow/$*/setup.mk --settings flow/$*/floorplan.tcl $(if $(filter ntt_top,$*),--lef build/ntt_part/views/ntt_part.lef))
+
+# ----------------------------------------------------------------------------
+# Supply feed points of the top, written from its outline
+# ----------------------------------------------------------------------------
+
+ci-bumps:
+	$(call ci_step,ci/bumps,python3 scripts/bump_sources.py --check)

@@ -34,6 +34,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the top's [power] sources for sign-off.")
     parser.add_argument("--setup", default="flow/ntt_top/setup.mk")
     parser.add_argument("--output", default="signoff/ntt_top_bumps.toml")
+    parser.add_argument("--check", action="store_true", help="compare with the written file instead")
     args = parser.parse_args()
 
     width, height = outline(args.setup)
@@ -59,8 +60,20 @@ def main():
             lines.append("    " + ", ".join(row) + ",")
         lines.append("]")
 
+    text = "\n".join(lines) + "\n"
+    if args.check:
+        try:
+            written = open(args.output).read()
+        except OSError as error:
+            print(f"bump_sources.py: {error}")
+            return 1
+        if written != text:
+            print(f"bump_sources.py: {args.output} is not that of the outline in {args.setup}; run scripts/bump_sources.py")
+            return 1
+        print(f"bump_sources.py: {args.output} matches the {width:g} x {height:g} um outline")
+        return 0
     with open(args.output, "w") as stream:
-        stream.write("\n".join(lines) + "\n")
+        stream.write(text)
     return 0
 
 
