@@ -4,3 +4,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilizati
 003_test_paths_cut,ntt_part,5_route,-46.1,-422.4,5.4,0,0,6898.4,47083,0.5977,0.1111,trial with test port paths cut in scratch constraints; before the routed repair
 004_chain_fan,ntt_part,5_route,0.8,0.0,-58.2,0,0,6897.5,47039,0.5976,0.1282,test budgets in the layout mode; chains fan out from their ports
 005_top_first_place,ntt_top,4_cts,-48.0,-4935.5,10.3,,,6430.8,45694,0.8437,0.1698,first top floorplan and placement; clock tree by the stock builder
+006_route_margin,ntt_part,4_cts,-9.9,-24.2,-55.5,,,6757.0,45023,0.592,0.0897,global route overflow after the repair on routed estimates; stage shown is the last that passed
