@@ -26,14 +26,15 @@ the hold buffers of the repair went into the same channels.
 2 Trials
 ========
 
-Three changes were tried on the same sources. None was kept, and the flow
-stays at 8 um channels and a layer adjustment of 0.20.
+Three changes were tried on the same sources. Placement for routes alone
+gave the same placement, cell for cell, so its run was stopped. None was
+kept, and the flow stays at 8 um channels and a layer adjustment of 0.20.
 
 ========================================= ============== =================
 Change                                    Global route   Detailed route
 ========================================= ============== =================
 Pin channels 10 um, placement for routes  passed         184 left at 11 min
-Placement for routes only                 overflow       -
+Placement for routes only                 no change      -
 Layer adjustment 0.10                     passed         442 left at 10 min
 ========================================= ============== =================
 
