@@ -97,7 +97,18 @@ credited beat, and issues credits only while a job runs.
 
 ``out_credit`` likewise grants the engine one output beat, and the receiver
 keeps at most 64 outstanding. The engine sends a beat only against a received
-credit. A credit round trip of up to 64 cycles runs at full rate.
+credit.
+
+The 64 credits cover a credit loop of 64 cycles at full rate. The engine's
+own share of the input loop is two cycles, one in the register behind
+``in_valid`` and one in the register in front of ``in_credit``, so the input
+link runs at full rate when the source returns each beat at most 62 cycles
+after the credit pulse, both counted at the engine's ports. On the output link
+the engine's share is seven cycles, from an ``out_credit`` pulse at the port
+to the beat that it allows on ``out_data`` (credit register, request, the
+partitions' egress latency of three cycles, the collection register and the
+output register), so the receiver's share is at most 57 cycles from a beat to
+the credit that returns it.
 
 2.3  Start after reset
 ----------------------
