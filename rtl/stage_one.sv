@@ -47,6 +47,7 @@ module stage_one
   logic [7:0]       granted;
   logic             group_read;
   logic             load_start;
+  logic             transfer;
 
   logic [7:0][63:0] next_even;
   logic [7:0][63:0] next_odd;
@@ -71,7 +72,11 @@ module stage_one
     group_read = load_active & (&(load_done | granted));
   end
 
-  assign load_start = ~load_active & ~load_landing & ~next_full & ((load_group != 2'd0) | load_ready);
+  // Start the next load in the cycle of the transfer. Mixed ingress and egress
+  // beats can leave one bank free a cycle and hold a pair group for 14 cycles,
+  // exactly the time left before the next transfer. Its data lands after the
+  // transfer edge.
+  assign load_start = ~load_active & ~load_landing & (~next_full | transfer) & ((load_group != 2'd0) | load_ready);
   assign load_take = load_start & (load_group == 2'd0);
   assign slot_release = load_landing & (load_group == 2'd3);
 
@@ -141,7 +146,6 @@ module stage_one
   logic             last_of_half;
   logic             last_of_group;
   logic             last_of_column;
-  logic             transfer;
   logic             start_now;
   logic             continue_now;
 

@@ -21,6 +21,10 @@ module stage_two
   output logic [5:0]       mid_read_address,
   input  logic [63:0]      mid_read_word,
 
+  input  logic             mid_write,
+  input  logic             mid_write_half,
+  input  logic [5:0]       mid_write_address,
+
   output logic             twiddle_read,
   output logic             twiddle_bank,
   output logic [7:0]       twiddle_address,
@@ -107,6 +111,33 @@ module stage_two
   always_ff @(posedge clk) begin
     if (reading) begin
       capture_b <= read_index;
+    end
+  end
+
+  // Refill hazard check
+  // Flag a stage-one write to a word that is still to be read in the current
+  // column. A write in the cycle of that word's read is safe, because the
+  // macro returns the old word.
+  logic [2:0] write_b;
+  logic [2:0] write_c;
+  logic       write_pending;
+
+  assign write_b = mid_write_address[5:3];
+  assign write_c = mid_write_address[2:0];
+
+  always_comb begin
+    if (mid_write_half != read_half) begin
+      write_pending = mid_full[mid_write_half];
+    end else if (mid_full[read_half] | read_active | (read_group != 3'd0)) begin
+      write_pending = (write_c > read_group) | ((write_c == read_group) & (~reading | (write_b > read_index)));
+    end else begin
+      write_pending = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mid_write) begin
+      assert (!write_pending);
     end
   end
 

@@ -276,8 +276,34 @@ module ntt_part_tb;
 
   request_t pending [$];
 
-  // Stage-one and stage-two waits while work is at hand
+  // Ingress bursts held back to a fixed offset from stage-one starts
+  localparam int SWEEP_LEAD = 3;
+
+  bit  sweep_enable;
+  int  start_count;
+  int  start_cycle [MAX_COLUMNS];
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && dut.u_stage_one.column_start === 1'b1) begin
+      start_cycle[start_count] = cycle;
+      start_count++;
+    end
+  end
+
+  function automatic bit burst_released(input int n);
+    if (!sweep_enable || n < SWEEP_LEAD) begin
+      return 1'b1;
+    end
+    if (start_count <= n - SWEEP_LEAD) begin
+      return 1'b0;
+    end
+    return cycle >= start_cycle[n - SWEEP_LEAD] + n % 64;
+  endfunction
+
+  // Stage-one and stage-two waits while work is at hand, and stage-one
+  // pauses inside a column
   int  stage_one_waits;
+  int  stage_one_pauses;
   int  stage_two_waits;
   bit  count_waits;
 
@@ -288,6 +314,9 @@ module ntt_part_tb;
       end
       if (!dut.u_stage_two.issue_valid && !dut.u_stage_two.transfer && dut.u_stage_two.next_full) begin
         stage_two_waits++;
+      end
+      if (dut.u_stage_one.column_open && !dut.u_stage_one.issue_valid) begin
+        stage_one_pauses++;
       end
     end
   end
@@ -390,7 +419,7 @@ module ntt_part_tb;
         in_ours = (in_valid[in_pointer] != 3'b000);
         in_ready = 1'b1;
         if (in_new[in_pointer] >= 0) begin
-          in_ready = (started - slots_freed < 16) && epoch_written[column_epoch[in_new[in_pointer]]];
+          in_ready = (started - slots_freed < 16) && epoch_written[column_epoch[in_new[in_pointer]]] && burst_released(in_new[in_pointer]);
         end
       end
 
@@ -607,6 +636,37 @@ module ntt_part_tb;
         drain();
         check_period(restart + 8, column_count, "back to back");
         $display("stage-one waits %0d, stage-two waits %0d", stage_one_waits, stage_two_waits);
+      end
+
+      // One partition. Column n's ingress burst waits n mod 64 cycles after
+      // the stage-one start of column n - 3, and a quarter of the beat slots
+      // stay empty, so mixed ingress and egress beats meet every load phase.
+      "sweep": begin
+        int worst;
+        sweep_enable = 1'b1;
+        gap_percent = 25;
+        void'($value$plusargs("gap=%d", gap_percent));
+        add_pass(144, 1, 16);
+        while (start_count < 16) begin
+          wait_cycles(1);
+        end
+        count_waits = 1'b1;
+        drain();
+        count_waits = 1'b0;
+        worst = 0;
+        for (int n = 24; n < column_count; n++) begin
+          if (start_cycle[n] - start_cycle[n - 8] > worst) begin
+            worst = start_cycle[n] - start_cycle[n - 8];
+          end
+        end
+        $display("sweep: stage-one starts at most %0d cycles apart over 8 columns, %0d pauses inside a column", worst, stage_one_pauses);
+        if (worst > 8 * 64 * MUL_CYCLES) begin
+          fail($sformatf("stage one took %0d cycles for 8 columns", worst));
+        end
+        if (MUL_CYCLES == 1 && stage_one_pauses != 0) begin
+          fail("stage one paused inside a column");
+        end
+        check_period(16, column_count, "sweep");
       end
 
       // March test on every macro, then traffic again

@@ -92,6 +92,7 @@ run() {
 run basic  "$rtl/ntt_pkg.sv" width64 +test=basic
 run stream "$rtl/ntt_pkg.sv" width64 +test=stream
 run single "$rtl/ntt_pkg.sv" width64 +test=single
+run sweep  "$rtl/ntt_pkg.sv" width64 +test=sweep
 run bist   "$rtl/ntt_pkg.sv" width64 +test=bist
 for macro in 0 1 2 3 4 5 6 7 8 9; do
     run "bist_fault$macro" "$rtl/ntt_pkg.sv" width64 +test=bist_fault +fault=$macro
@@ -99,6 +100,7 @@ done
 run basic_w32  "$narrow" width32 +test=basic
 run stream_w32 "$narrow" width32 +test=stream
 run single_w32 "$narrow" width32 +test=single
+run sweep_w32  "$narrow" width32 +test=sweep
 
 # Runs that must fail, each for its own cause
 must_fail() {
