@@ -123,7 +123,8 @@ R24   A twiddle bank freed on a flag of current reads   lesser    A bank is free
 
 A second reading of the plan found the cases N1 to N4 below, which were fixed
 in the same way. N5 was found when the partition was first measured, and
-changed the plan's flow-control rule.
+changed the plan's flow-control rule. A reading of that rule gave N6 to N8,
+which were then measured on the RTL.
 
 ====  ================================================  ========  ==========================================  ==================================
 Id    Failing case                                      Severity  Fix                                         Covered by
@@ -148,5 +149,25 @@ N5    Stage one waiting until its mid-transpose half    serious   The half count
       column, against the 64 that six partitions                  (group 7 below MUL_WIDTH 64); stage two's   test=workload
       need to match the link.                                     remaining reads then stay ahead of the
                                                                   refill's writes.
+N6    With one partition enabled, beat-wide ingress     serious   The next pair-group load starts in the      partition testbench run sweep (no
+      and egress leave one tile bank free a cycle, and            cycle of the operand move, which leaves     stage-one pause, at most 512
+      the free bank does not rotate evenly. A mix of              the 14 cycles that the worst mix of beats   cycles for 8 columns), bench run
+      both streams held a stage-one pair-group load               needs. Pair group 0 of a column is loaded   test=single
+      for 14 cycles, one more than the loader had, and            before its start.
+      stage one paused inside a column. The sweep run
+      took 513 cycles for 8 columns in 11 of 20 seeds.
+N7    The latency figures did not agree. The refill's   lesser    L = 8 cycles, the same with all banks free  partition testbench runs basic
+      first write was given as at least ten cycles                and under streams, is stated once from the  (194 cycles from last pair to
+      after the refill starts, where the RTL writes it            RTL. The loop (61 cycles a column), the     sts_col_done) and sweep
+      8 cycles after the start and 10 after the read              full read-out (68.5) and the twiddle
+      issue. The twiddle window gave stage one as 70              window (about 340) are derived from it,
+      cycles against L + 63 = 71, and the full                    with the bound of 2 cycles.
+      read-out figure of 68 to 71 cycles was not
+      derived.
+N8    The read issue that frees a mid-transpose half    lesser    Issue is the edge at which the macro        refill assertion in stage two, in
+      was not defined as a decision cycle or a macro              samples the read address. The earliest      every partition testbench run
+      edge, the handover cycles and the shifter                   stage-one start is 2 cycles after it, and
+      latency were not stated, and the start rule and             one wording is used.
+      the text worded a free half differently.
 ====  ================================================  ========  ==========================================  ==================================
 

@@ -184,14 +184,22 @@ twice.
 Each bank grants one access a cycle on its own, in the fixed order ingress
 write, egress read, stage-one read, write-back write. The spine never asks a
 partition for egress in a cycle in which it offers ingress data, so the two
-beat-wide streams never meet in one bank. During a beat-wide stream the free
-bank rotates through all four, one beat in four each.
+beat-wide streams never meet in one bank. A beat of one enabled partition
+takes three banks and leaves one free. The free bank does not rotate evenly.
+Beat by beat it runs 3, 0, 1, 2, 2, 3, 0, 1, 1, 2, 3, 0, 0 and so on, and a mix
+of ingress and egress beats can keep one bank busy for longer still.
 
 Stage one reads pair group q (pairs 4a + q, a = 0 to 7), which holds the
 groups b = 2q and 2q + 1. These pairs lie two in each bank, so a pair group
-takes two cycles with all four banks free, or eight single-bank reads while
-banks are busy. The operand registers hold two pair groups (2,048 bits), so the
-next pair group loads while the current one computes its sixteen outputs.
+takes two cycles with all four banks free. With one bank free a cycle it takes
+up to 10 cycles under one stream and up to 14 under the worst mix of ingress
+and egress beats. The operand registers hold two pair groups (2,048 bits), so
+the next pair group loads while the current one computes its sixteen outputs.
+That load starts in the cycle in which the current group moves into the
+operand registers, and it has 14 cycles before the next move, so stage one
+never pauses inside a column. Pair group 0 of the next column loads in the
+same way during the last group of the current column, so a column that is
+complete in its slot starts without waiting for a read.
 
 3.3  Flow control
 -----------------
@@ -205,7 +213,7 @@ Step             Starts a column only when
 ===============  ==================================================================
 Stage one        the column is complete in its input slot, a result slot is free
                  (and is reserved now), and the mid-transpose half it writes
-                 will be free (see below)
+                 counts as free (see below)
 Stage two        its mid-transpose half is complete, and the output-transpose
                  half it writes has been written back
 Write-back       its output-transpose half is complete
@@ -216,13 +224,48 @@ An input slot is released (``sts_slot_free``) once stage one has read all of
 it. Write-back has the lowest bank priority and pulses ``sts_col_done`` after
 its last pair. A result slot is released after egress has read its 32nd pair.
 
-A mid-transpose half counts as free once stage two has issued the first read
-of its group 6 (group 7 when MUL_WIDTH is below 64). From there stage two
-reads one word a cycle (one each two cycles below 64) without a stall, and
-the refill writes Z[b][c] in b-major order at least ten cycles after it
-starts, so every word that stage two still has to read is read before the
-refill writes it. Waiting until the half is read out completely gives 68 to
-71 cycles a column, which misses the 64-cycle target.
+A mid-transpose half counts as free from the issue of the first read of its
+group 6 (group 7 when MUL_WIDTH is below 64). A read is issued at the clock
+edge at which the mid-transpose macro samples its address, so this is the
+edge that samples the address of Z[0][6] (Z[0][7]). Stage one can start a
+column into that half two cycles after this edge at the earliest.
+
+The timing of the two stages around a mid-transpose half is given below, in
+clk cycles between clock edges. A stage starts a column at the edge at which
+its first operands move into its operand registers. The figures were measured
+on the RTL at MUL_WIDTH 64, both with all banks free and under beat-wide
+streams, and they are the same because pair group 0 is loaded before the
+start.
+
+=====  =====================================================  ======
+Name   Interval                                               Cycles
+=====  =====================================================  ======
+L      stage-one start to its write of Z[0][0]                8
+       (one cycle to issue, R8_LATENCY 4, POW8_LATENCY 3)
+h1     last write of a half to stage two's earliest first     1
+       read of it
+h2     group-6 (group-7) read issue to the earliest           2
+       stage-one start into the same half
+=====  =====================================================  ======
+
+Stage two reads group c as the eight words Z[b][c], b = 0 to 7, one a cycle,
+and prefetches each group while the one before it computes. From the read
+of group 6 at MUL_WIDTH 64 it reads one word a cycle without a gap, so word
+Z[b][c] (c = 6, 7) is read 8(c - 6) + b cycles after the issue edge. The
+refill writes Z[b][c] in b-major order, 8b + c cycles after its first write.
+Every word still to be read is therefore read before it is written, provided
+the first refill write comes at least 2 cycles after the issue edge, and it
+comes h2 + L = 10 cycles after it. Below MUL_WIDTH 64 the half counts as free
+only at group 7, the last group read, so any refill write after the issue
+edge is safe. An assertion in stage two checks in every simulation that no
+refill write reaches a word that is still to be read in the current column.
+
+Stage one and stage two each take 64 cycles a column at MUL_WIDTH 64. A
+mid-transpose half returns to stage one after L + 63 + h1 + 48 + h2 = 122
+cycles, which is 61 cycles a column and leaves 3 cycles a column to absorb a
+late stage-two start. Waiting until the half is read out completely would
+take L + 63 + h1 + 63 + h2 = 137 cycles, 68.5 a column, which misses the
+64-cycle target.
 
 The stage-two rule matters with one partition enabled. Beat-wide ingress and
 egress then take three banks in most cycles, and write-back can starve. Stage
@@ -616,11 +659,12 @@ Step                                                               Cycles
 Epoch e on the link                                                683
 Credits issued ahead of the data                                   -64
 Last column of epoch e - 1 queued behind the partition's previous  -64
-Stage one, with stage and shifter latency                          -70
-Stage two, with stage and multiplier latency                       -76
-Write-back and status pulse                                        -40
+Last pair to stage-one start, with the first pair-group load       -6
+Stage one to its last mid-transpose write, L + 63                  -71
+Stage two to its last output-transpose write, 9 + 63 + 11          -83
+Write-back and status pulse                                        -34
 Count compare and generator start                                  -20
-Window                                                             about 350
+Window                                                             about 340
 =================================================================  ===========
 
 Four rows take 4 x 65 = 260 products, plus about 10 cycles of multiplier
