@@ -416,16 +416,25 @@ module ntt_tb;
     apb::check(STATUS, ENGINE_IDLE, ENGINE_IDLE | JOB_BUSY | BIST_BUSY);
   endtask
 
-  // BIST on an idle engine, over all 60 macros
+  // BIST on an idle engine, over all 60 macros. March C- makes ten accesses
+  // to each word, and a 256-word single-port macro takes one a cycle, so a
+  // whole test can't end sooner than 2,560 cycles after its start. The span
+  // is measured across two crossings to pclk, hence the 28-cycle margin.
   task automatic run_bist(input bit try_job_start);
+    longint unsigned start;
     apb::write_ok(CTRL, BIST_START);
+    start = clk_count;
     if (try_job_start) begin
       apb::rejected(CTRL, JOB_START, "job start while BIST runs");
       apb::check(STATUS, BIST_BUSY, BIST_BUSY | JOB_BUSY);
     end
-    apb::wait_irq_status(BIST_DONE, 2000, "BIST_DONE");
-    repeat (2) @(posedge pclk);
-    if (irq !== 1'b1) fail("irq low with BIST_DONE set and enabled");
+    while (irq !== 1'b1) begin
+      @(posedge clk);
+      if (clk_count - start > 40000) report::abandon("no irq for BIST_DONE");
+    end
+    $display("BIST done %0d cycles after its start", clk_count - start);
+    if (clk_count - start < 10 * 256 - 28) fail($sformatf("BIST done after only %0d cycles", clk_count - start));
+    apb::wait_irq_status(BIST_DONE, 2, "BIST_DONE");
     apb::check(STATUS, BIST_PASS, BIST_PASS | BIST_BUSY | JOB_BUSY);
     apb::check(BIST_FAIL_0, 32'h0);
     apb::check(BIST_FAIL_1, 32'h0);
