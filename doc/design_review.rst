@@ -169,5 +169,10 @@ N8    The read issue that frees a mid-transpose half    lesser    Issue is the e
       edge, the handover cycles and the shifter                   stage-one start is 2 cycles after it, and
       latency were not stated, and the start rule and             one wording is used.
       the text worded a free half differently.
+N9    One partition with 35 % empty ingress slots:      lesser    Open. Write-back keeps the lowest bank      partition testbench run sweep with
+      write-back of one column took 133 cycles instead            priority. Letting it outrank stage-one      +gap=35 (not among the committed
+      of 111 to 115, stage two started 7 cycles late              loads when it falls behind, or writing      runs); listed as an open item
+      and one 8-column window took 513 cycles. The                pairs out of order, would close it.
+      average stays at or under 63.98 cycles a column.
 ====  ================================================  ========  ==========================================  ==================================
 
