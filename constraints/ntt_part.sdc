@@ -101,16 +101,23 @@ set outside [at_mean_arrival $port_clock]
 # test_mode and scan_en are held by case analysis in every sign-off mode. The
 # layout mode leaves them free and gives them no outside budget, because they
 # change only between tests and the spine's tree brings them at the edge.
+#
+# The lockup latch that feeds scan_in opens on the falling edge, so a chain
+# input never changes before half a cycle (357 ps, 5 ns in shift). The
+# minimum input delay says so, which keeps hold repair off the first flop of
+# each chain, where setup leaves only 86 ps for the wire.
 if {$mode eq "shift"} {
     set input_budget       3000
     set output_budget      3000
     set test_budget        3000
-    set scan_input_budget  3000
+    set scan_input_floor   5000
+    set scan_input_budget  8000
     set scan_output_budget 3000
 } else {
     set input_budget       450
     set output_budget      450
     set test_budget        [expr {$mode eq "flow" ? 0 : 450}]
+    set scan_input_floor   357
     set scan_input_budget  607
     set scan_output_budget 206
 }
@@ -122,6 +129,6 @@ set_output_delay {*}$outside -min 0                   $data_outputs
 set_input_delay  {*}$outside -max $test_budget        $test_inputs
 set_input_delay  {*}$outside -min 0                   $test_inputs
 set_input_delay  {*}$outside -max $scan_input_budget  $scan_inputs
-set_input_delay  {*}$outside -min 0                   $scan_inputs
+set_input_delay  {*}$outside -min $scan_input_floor   $scan_inputs
 set_output_delay {*}$outside -max $scan_output_budget $scan_outputs
 set_output_delay {*}$outside -min 0                   $scan_outputs
