@@ -13,6 +13,7 @@ set root_buffer   BUFx16f_ASAP7_75t_SL
 set max_skew      30
 set clock_layer   M5
 set hold_margin   10
+set clock_tree_script {}
 source $block_dir/clock.tcl
 
 # ----------------------------------------------------------------------------
@@ -21,7 +22,11 @@ source $block_dir/clock.tcl
 
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -max_skew $max_skew
+if {$clock_tree_script ne {}} {
+    source $clock_tree_script
+} else {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -max_skew $max_skew
+}
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival at the registers, which exists only
