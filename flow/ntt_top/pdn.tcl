@@ -29,12 +29,16 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -starts_wi
 
 # M8 and M9 run through the bump rows and columns. VDD bumps sit on a 50 um
 # lattice centred on the die and VSS bumps 25 um off it in x and y, so each
-# layer starts with the VSS strap nearest its lower edge. The straps take
-# the widest metal that the layers allow, 2 um.
-set bump_pitch 50.0
-set strap      2.0
-set first_vss_x [expr {fmod($width / 2.0 + $bump_pitch / 2, $bump_pitch)}]
-set first_vss_y [expr {fmod($height / 2.0 + $bump_pitch / 2, $bump_pitch)}]
+# layer starts with the VSS strap nearest its lower edge. The rule deck
+# allows no strap wider than 2 um on these layers, so each bump row and
+# column gets a pair of 2 um straps, 1.2 um apart and centred on the bump.
+# The grid generator lays the first of each pair, and the second is copied
+# from it with its vias once the grid is built.
+set bump_pitch  50.0
+set strap       2.0
+set strap_shift 3.2
+set first_vss_x [expr {fmod($width / 2.0 + $bump_pitch / 2, $bump_pitch) - $strap_shift / 2}]
+set first_vss_y [expr {fmod($height / 2.0 + $bump_pitch / 2, $bump_pitch) - $strap_shift / 2}]
 add_pdn_stripe -grid core -layer M8 -width $strap -pitch $bump_pitch -starts_with GROUND \
     -spacing [expr {$bump_pitch / 2 - $strap}] -offset $first_vss_y
 add_pdn_stripe -grid core -layer M9 -width $strap -pitch $bump_pitch -starts_with GROUND \
@@ -52,3 +56,4 @@ define_pdn_grid -name partitions -macro -cells ntt_part -voltage_domains CORE \
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen -dont_add_pins
+source $block_dir/straps.tcl
