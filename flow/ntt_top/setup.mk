@@ -15,6 +15,7 @@ BLOCK_LEFS       := build/ntt_part/views/ntt_part.lef
 BLOCK_SLOW_LIBS  := build/ntt_part/views/ntt_part_slow.lib
 BLOCK_TYP_LIBS   := build/ntt_part/views/ntt_part_typ.lib
 BLOCK_FAST_LIBS  := build/ntt_part/views/ntt_part_fast.lib
+BLOCK_GDS        := build/ntt_part/6_final.gds
 
 SCRATCH_PERIOD   := 714
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
@@ -35,7 +36,7 @@ export SCAN_CHAINS   := 8
 
 FLOORPLAN_SCRIPTS  := flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/macros.tcl \
                       flow/lib/pins.tcl flow/lib/taps.tcl flow/lib/scan.tcl flow/lib/power.tcl \
-                      $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pins.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+                      $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/straps.tcl $(BLOCK_DIR)/pins.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_STEP) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) \
                       $(PIN_LAYERS) $(TAP_DISTANCE) $(SCAN_CHAINS)
 
@@ -53,7 +54,8 @@ PLACE_SETTINGS := $(PLACE_DENSITY)
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-CTS_SCRIPTS    := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+CTS_SCRIPTS    := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/clock_tree.tcl \
+                  $(wildcard $(FLOW_HOOKS)/*.tcl)
 CTS_SETTINGS   :=
 ROUTE_SCRIPTS  := flow/lib/common.tcl flow/lib/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
