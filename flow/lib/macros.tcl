@@ -42,6 +42,12 @@ proc macro_size {inst} {
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
+# Lower left corner of a placed instance, in microns
+proc place_of {inst} {
+    lassign [$inst getLocation] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 proc die_size {} {
     set die [[ord::get_db_block] getDieArea]
     return [list [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]

@@ -30,30 +30,33 @@ set macro_halo_y 1.0
 set port_strip   20.0
 set pin_channel  8.0
 
-# Tile store along the north edge next to the port strip, pins west, so that
-# ingress writes and egress reads cross only the port strip.
+# Tile store next to the port strip, pins west, its banks flush north and
+# south in turn. Each bank's pin edge then faces open core for two thirds of
+# its height, and the read and write buses of neighbouring banks run at
+# different heights. In one row along the north edge, all four banks' pins
+# shared the same 84 um band, and global routing overflowed at the tops of
+# the 8 um channels between them.
 set x $port_strip
+set edge north
 foreach bank $tile_banks {
-    place_flush $bank $x north R0
+    place_flush $bank $x $edge R0
     set x [expr {$x + [lindex [macro_size $bank] 0] + $pin_channel}]
+    set edge [expr {$edge eq "north" ? "south" : "north"}]
 }
+set tile_store_east [expr {$x - $pin_channel}]
 
-# Output transpose after the tile store on the north edge, close to it for
-# write-back and above the multiplier.
-foreach half $out_transpose {
+# Output transpose, then mid transpose, along the north edge east of the last
+# northern bank: write-back stays next to the tile store, and the mid
+# transpose lies between stage one and stage two.
+set last_north [lindex $tile_banks 2]
+set x [expr {[lindex [place_of $last_north] 0] + [lindex [macro_size $last_north] 0] + $pin_channel}]
+foreach half [concat $out_transpose $mid_transpose] {
     place_flush $half $x north R0
     set x [expr {$x + [lindex [macro_size $half] 0] + $pin_channel}]
 }
 
-# Mid transpose on the south edge between stage one, under the tile store,
-# and stage two, further east.
-set x [expr {$width * 0.40}]
-foreach half $mid_transpose {
-    place_flush $half $x south R0
-    set x [expr {$x + [lindex [macro_size $half] 0] + $pin_channel}]
-}
-
-# Twiddle banks face each other across the multiplier, in the south-east
-# corner: bank 0 mirrored with pins east, bank 1 on the east edge, pins west.
-place_flush [lindex $twiddle_banks 0] [expr {$width * 0.62}] south MY
+# Twiddle banks face each other across the multiplier in the south-east
+# corner: bank 0 mirrored with pins east, back to back with the last tile
+# bank, and bank 1 on the east edge with pins west.
+place_flush [lindex $twiddle_banks 0] [expr {$tile_store_east + 2 * $macro_halo_x}] south MY
 place_flush [lindex $twiddle_banks 1] east south R0
