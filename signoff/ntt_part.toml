@@ -7,7 +7,7 @@ design  = "designs/ntt_part.json"
 
 [files]
 synth = "build/ntt_part/1_synth.v"
-def   = "build/ntt_part/5_route.def"
+def   = "build/ntt_part/6_final.def"
 gds   = "build/ntt_part/6_final.gds"
 
 # ============================================================================
