@@ -14,7 +14,7 @@ STAMP     := python3 flow/lib/stamp.py
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place cts route views picture script record clean-block FORCE
+.PHONY: all synth floorplan place cts route views picture doc-picture script record clean-block FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -128,6 +128,13 @@ $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/$(VIEW_STAGE).odb $(SDC) flow/lib/abstract
 
 $(BUILD)/$(TOP)_placed.png: $(BUILD)/3_place.def flow/lib/picture.tcl
 	PICTURE_DEF=$< PICTURE_OUT=$@ $(VIEW) -log $(BUILD)/logs/picture.log flow/lib/picture.tcl
+
+# Small picture of the routed block for the documents, committed with the
+# command that made it stored in the file
+doc-picture: doc/$(TOP)_layout.png
+doc/$(TOP)_layout.png: $(BUILD)/5_route.def flow/lib/density_picture.py
+	python3 flow/lib/density_picture.py $< $@ --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --note "make BLOCK=$(BLOCK) doc-picture, from $(notdir $<) by flow/lib/density_picture.py"
 
 # Runs any script in a layout session with the flow's settings
 script:
