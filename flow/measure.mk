@@ -8,7 +8,7 @@ MEASURE_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 
 export MEASURE_LEFS = $(CELL_LEFS) $(foreach macro,$(MEASURE_MACROS),$(KIT)/lef/$(macro).lef)
 
-MEASURE_TARGETS := gate-share slvt-share
+MEASURE_TARGETS := gate-share slvt-share scan-shift-part scan-shift-top
 .PHONY: measure measure-netlists $(MEASURE_TARGETS) $(MEASURE_LEVELS:%=measure-netlist-%)
 
 # Every measurement runs, and the summary names those that failed
@@ -57,3 +57,13 @@ gate-share: measure-netlists
 slvt-share: measure-netlists
 	python3 scripts/slvt_share.py $(call level_netlist,ntt_top) --block ntt_part $(call level_netlist,ntt_part) \
 	    --macros $(MEASURE_MACROS)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+scan-shift-part: measure-netlist-ntt_part
+	scripts/scan_shift.sh ntt_part $(MEASURE)/scan_ntt_part $(call level_netlist,ntt_part)
+
+scan-shift-top: measure-netlists
+	scripts/scan_shift.sh ntt_top $(MEASURE)/scan_ntt_top $(call level_netlist,ntt_top) $(call level_netlist,ntt_part)
