@@ -8,7 +8,7 @@ CI_LEVELS    := ntt_part ntt_top
 CI_FUNCTION  := lock,design,bench,mutants
 CI_LAYOUT    := placement,macros,grid,routing,slack
 CI_FLOW_GOAL ?= all
-CI_JOBS      := 3
+CI_JOBS      := 4
 PENDING      := signoff/pending
 
 CI_STEPS     := bench flow early layout floorplan
