@@ -14,7 +14,7 @@ STAMP     := python3 flow/lib/stamp.py
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place cts route views picture doc-picture script record clean-block FORCE
+.PHONY: all synth floorplan place cts route final views picture doc-picture script record clean-block FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -80,6 +80,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 route:     $(BUILD)/5_route.odb
+final:     $(BUILD)/6_final.gds
 views:     $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
 picture:   $(BUILD)/$(TOP)_placed.png
 
@@ -115,9 +116,23 @@ $(eval $(call layout_stage,3_place,2_floorplan.odb,place,$(PLACE_SCRIPTS),$(PLAC
 $(eval $(call layout_stage,4_cts,3_place.odb,cts,$(CTS_SCRIPTS),$(CTS_SETTINGS)))
 $(eval $(call layout_stage,5_route,4_cts.odb,route,$(ROUTE_SCRIPTS),$(ROUTE_SETTINGS)))
 
+FINAL_SCRIPTS ?= flow/lib/common.tcl flow/lib/final.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+$(eval $(call layout_stage,6_final,5_route.odb,final,$(FINAL_SCRIPTS),))
+
 # DEF and parasitics are written with the database.
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 $(BUILD)/5_route.def $(BUILD)/5_route.spef: $(BUILD)/5_route.odb
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+# The final GDS takes each cell's layout from the kit and the hardened blocks.
+# Macros without a layout stay empty cells.
+GDS_FILES := $(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(BLOCK_GDS)
+GDS_EMPTY ?= fake(ram|regfile)_.*
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/lib/gds.py $(BLOCK_GDS)
+	klayout -zz -r flow/lib/gds.py -rd lyt=$(KIT)/KLayout/asap7.lyt -rd def_file=$< \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" \
+	    -rd empty='$(GDS_EMPTY)' -rd out=$@ > $(BUILD)/logs/6_final.gds.log 2>&1
 
 # Timing views, one corner a session
 $(BUILD)/views/$(TOP).lef: $(BUILD)/$(VIEW_STAGE).odb flow/lib/abstract.tcl | $(BUILD)/views
