@@ -403,9 +403,10 @@ module ntt_part (
     .twiddle_data (twiddle_data)
   );
 
-  // No macro is enabled while the partition reports idle
+  // No macro is enabled while the partition reports idle. Judged only out of
+  // reset, since a random power-up state may hold both.
   always_ff @(posedge clk) begin
-    if (sts_idle) begin
+    if (reset_n && sts_idle) begin
       assert ({tile_enable, mid_enable, out_enable, twiddle_enable} == '0);
     end
   end

@@ -136,7 +136,7 @@ module stage_two
   end
 
   always_ff @(posedge clk) begin
-    if (mid_write) begin
+    if (rst_n && mid_write) begin
       assert (!write_pending);
     end
   end
@@ -264,7 +264,7 @@ module stage_two
   assign issue_start_half = ~issue_half;
 
   always_ff @(posedge clk) begin
-    if (continue_now) begin
+    if (rst_n && continue_now) begin
       assert (next_full);
     end
   end
