@@ -5,10 +5,17 @@
 MEASURE        := build/measure
 MEASURE_LEVELS := ntt_part ntt_top
 MEASURE_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+MEASURE_COPIES := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5
 
 export MEASURE_LEFS = $(CELL_LEFS) $(foreach macro,$(MEASURE_MACROS),$(KIT)/lef/$(macro).lef)
+corner_libs = $(call cell_libs,$(if $(filter slow,$(1)),SS,FF)) $(foreach macro,$(MEASURE_MACROS),$(KIT_LIBS)/$(macro).lib)
 
-MEASURE_TARGETS := gate-share slvt-share scan-shift-part scan-shift-top
+# Limits of the specification
+CLOCK_INSERTION_PS      := 640
+CLOCK_SKEW_PS           := 120
+PART_CLOCK_INSERTION_PS := 290
+
+MEASURE_TARGETS := gate-share slvt-share scan-shift-part scan-shift-top clock-tree-part clock-tree
 .PHONY: measure measure-netlists $(MEASURE_TARGETS) $(MEASURE_LEVELS:%=measure-netlist-%)
 
 # Every measurement runs, and the summary names those that failed
@@ -67,3 +74,31 @@ scan-shift-part: measure-netlist-ntt_part
 
 scan-shift-top: measure-netlists
 	scripts/scan_shift.sh ntt_top $(MEASURE)/scan_ntt_top $(call level_netlist,ntt_top) $(call level_netlist,ntt_part)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Sessions of the partition alone, and of the top with each copy's parasitics
+part_session = MEASURE_TOP=ntt_part MEASURE_SDC=constraints/ntt_part.sdc \
+    MEASURE_NETLISTS="$(call level_netlist,ntt_part)" MEASURE_SPEFS=". $(call level_spef,ntt_part)"
+top_session = MEASURE_TOP=ntt_top MEASURE_SDC=constraints/ntt_top.sdc \
+    MEASURE_NETLISTS="$(call level_netlist,ntt_part) $(call level_netlist,ntt_top)" \
+    MEASURE_SPEFS=". $(call level_spef,ntt_top) $(foreach copy,$(MEASURE_COPIES),$(copy) $(call level_spef,ntt_part))"
+
+require_spef = @test -n "$(call level_spef,$(1))" || { echo "Error: $(1) is not routed, so build/$(1) has no parasitics"; \
+    echo "FAIL $(2): not measured"; exit 1; }
+
+clock_run = MEASURE_MODE=func MEASURE_CORNER=$(1) MEASURE_LIBS="$(call corner_libs,$(1))" MEASURE_CLOCK=clk \
+    MEASURE_FIGURE=$(2) MEASURE_MAX_INSERTION_PS=$(3) MEASURE_MAX_SKEW_PS=$(CLOCK_SKEW_PS) \
+    $(LAYOUT) -log $(MEASURE)/$(2)_$(1).log scripts/clock_tree.tcl > /dev/null || status=1; \
+    grep -E "^(Group|ntt_|u_part|Latest|Earliest|Spread|FIGURE|PASS|FAIL|Error)" $(MEASURE)/$(2)_$(1).log;
+
+clock-tree-part: measure-netlist-ntt_part
+	$(call require_spef,ntt_part,part_clock)
+	@status=0; $(foreach corner,slow fast,$(part_session) $(call clock_run,$(corner),part_clock,$(PART_CLOCK_INSERTION_PS))) exit $$status
+
+clock-tree: measure-netlists
+	$(call require_spef,ntt_part,flat_clock)
+	$(call require_spef,ntt_top,flat_clock)
+	@status=0; $(foreach corner,slow fast,$(top_session) $(call clock_run,$(corner),flat_clock,$(CLOCK_INSERTION_PS))) exit $$status

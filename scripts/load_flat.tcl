@@ -1,0 +1,72 @@
+# ============================================================================
+# load_flat.tcl - levels linked flat with their parasitics
+# ============================================================================
+
+proc fail {message} {
+    puts "Error: $message"
+    exit 1
+}
+
+proc env_words {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        fail "$name is not set"
+    }
+    return [regexp -all -inline {\S+} $::env($name)]
+}
+
+proc require_file {path} {
+    if {![file exists $path]} {
+        fail "$path does not exist"
+    }
+}
+
+set top    [lindex [env_words MEASURE_TOP] 0]
+set mode   [lindex [env_words MEASURE_MODE] 0]
+set corner [lindex [env_words MEASURE_CORNER] 0]
+set sdc    [lindex [env_words MEASURE_SDC] 0]
+
+# Parasitics come in pairs of instance path and SPEF, "." for the level
+# itself, and every copy of a block gets its own.
+set parasitics [env_words MEASURE_SPEFS]
+if {[llength $parasitics] % 2} {
+    fail "MEASURE_SPEFS must hold pairs of path and file"
+}
+foreach path [concat [env_words MEASURE_LIBS] [env_words MEASURE_NETLISTS] $sdc] {
+    require_file $path
+}
+foreach {path spef} $parasitics {
+    require_file $spef
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+foreach lib [env_words MEASURE_LIBS] {
+    read_liberty $lib
+}
+foreach netlist [env_words MEASURE_NETLISTS] {
+    read_verilog $netlist
+}
+link_design $top
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+
+# The SDC picks its mode from SIGNOFF_MODE, and takes port budgets from the
+# built tree. Parasitics come after it, because a port load set later is
+# timed without them.
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+foreach {path spef} $parasitics {
+    if {$path eq "."} {
+        read_spef $spef
+    } else {
+        read_spef -path $path $spef
+    }
+}
+puts "Loaded $top in mode $mode at the $corner corner"
