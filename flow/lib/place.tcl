@@ -8,8 +8,8 @@ source flow/lib/scan.tcl
 load_stage 2_floorplan
 run_hook setup
 
-# Block settings: density, repair and scan chains. Chain k runs by default
-# from scan_in[k] to scan_out[k] and ends on a lockup latch.
+# Block settings: density, repair, scan chains and input buffers. Chain k
+# runs by default from scan_in[k] to scan_out[k] and ends on a lockup latch.
 set density      [env_value PLACE_DENSITY 0.70]
 set setup_repair 1
 set routability  0
@@ -21,6 +21,7 @@ for {set chain 0} {$chain < [env_value SCAN_CHAINS 4]} {incr chain} {
     lappend scan_ends "scan_out\[$chain\]"
 }
 set scan_latch DLLx1_ASAP7_75t_R
+set port_buffers 0
 source $block_dir/place.tcl
 
 # ----------------------------------------------------------------------------
@@ -29,6 +30,12 @@ source $block_dir/place.tcl
 
 global_placement -density $density
 scan_stitch $scan_starts $scan_ends [env_value SCAN_CLOCK_PORT clk] $scan_latch $scan_order
+
+# Input buffers come after the chains, so that each scan input's buffer also
+# drives the first flop of its chain.
+if {$port_buffers} {
+    buffer_ports -inputs
+}
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
