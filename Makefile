@@ -73,7 +73,7 @@ export SIGNOFF_MODE := flow
 # Stages
 # ----------------------------------------------------------------------------
 
-all: route views picture
+all: route final views picture
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
