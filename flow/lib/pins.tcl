@@ -126,8 +126,13 @@ proc spread_pins {edge layers start end groups} {
                 south { set location [list $along 0] }
                 north { set location [list $along $die_height] }
             }
+            # Pins run into the die along their layer's own direction.
+            set size [list [expr {4 * $width}] $width]
+            if {$edge in {north south}} {
+                set size [lreverse $size]
+            }
             place_pin -pin_name $port -layer $layer -location $location \
-                -pin_size [list [expr {4 * $width}] $width] -force_to_die_boundary
+                -pin_size $size -force_to_die_boundary
             incr index
             incr count
         }
