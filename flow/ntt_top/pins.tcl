@@ -22,9 +22,13 @@ spread_pins west {M4 M6} {*}[channel_span [expr {$row_north - $channel + 0.024}]
 spread_pins west {M4 M6} {*}[channel_span [expr {$row_north + $part_height}] $height] \
     [list output_high [lrange $output_ports $half_out end]]
 
-# APB, interrupt, clocks, resets and test pins on the north edge over the
-# spine, with the clocks in the middle, where the root muxes are.
-spread_pins north {M5 M7} [expr {$part_width + 1.0}] [expr {$east_column - 1.0}] {
+# APB, interrupt, clocks, resets and test pins on the north edge, centred
+# on the spine with the clocks in the middle, where the root muxes are. The
+# span reaches 80 um over each column, since the spine's own 40 um left too
+# few tracks at the edge. Their wires reach the spine through the north
+# channel.
+set north_reach 80.0
+spread_pins north {M5 M7} [expr {$part_width - $north_reach}] [expr {$east_column + $north_reach}] {
     apb_in   {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}
     reset    {rst_n presetn}
     clocks   {pclk clk tclk}

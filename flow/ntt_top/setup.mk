@@ -46,9 +46,13 @@ FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_STEP) $(SIGNAL_LAYERS)
 
 export PLACE_DENSITY := 0.60
 
+# The buses into the partitions and over them would take about 10,000
+# buffers for crosstalk alone, which overfills the spine.
+export CROSSTALK_REPAIR := 0
+
 PLACE_SCRIPTS  := flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl \
                   $(BLOCK_DIR)/place.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
-PLACE_SETTINGS := $(PLACE_DENSITY)
+PLACE_SETTINGS := $(PLACE_DENSITY) $(CROSSTALK_REPAIR)
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
@@ -56,9 +60,9 @@ PLACE_SETTINGS := $(PLACE_DENSITY)
 
 CTS_SCRIPTS    := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/clock_tree.tcl \
                   $(wildcard $(FLOW_HOOKS)/*.tcl)
-CTS_SETTINGS   :=
+CTS_SETTINGS   := $(CROSSTALK_REPAIR)
 ROUTE_SCRIPTS  := flow/lib/common.tcl flow/lib/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
-ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CROSSTALK_REPAIR)
 
 # ----------------------------------------------------------------------------
 # Views
