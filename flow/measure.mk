@@ -32,26 +32,32 @@ measure:
 # Final netlists and parasitics
 # ----------------------------------------------------------------------------
 
-# A level's netlist is the flow's final one or, before the final stage, one
-# written from its furthest layout. Flow outputs are never prerequisites, so
-# that a measurement cannot start the flow.
+# Measurements read copies of a level's netlist and parasitics, taken together
+# from its furthest layout, because the flow may rewrite its outputs at any
+# moment. Flow outputs are never prerequisites, so that no measurement can
+# start the flow.
 level_layout  = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,build/$(1)/$(stage).odb)))
-level_netlist = $(or $(wildcard build/$(1)/6_final.v),$(MEASURE)/$(1)/final.v)
-level_spef    = $(firstword $(wildcard build/$(1)/6_final.spef build/$(1)/5_route.spef))
+level_netlist = $(MEASURE)/$(1)/final.v
+level_spef    = $(wildcard $(MEASURE)/$(1)/final.spef)
 
 measure-netlists: $(MEASURE_LEVELS:%=measure-netlist-%)
 
 $(MEASURE_LEVELS:%=measure-netlist-%): measure-netlist-%:
 	@mkdir -p $(MEASURE)/$*
-	@if [ -f build/$*/6_final.v ]; then \
-	    echo "$*: netlist build/$*/6_final.v"; \
-	elif [ -z "$(call level_layout,$*)" ]; then \
+	@rm -f $(MEASURE)/$*/final.v $(MEASURE)/$*/final.spef
+	@layout=$(call level_layout,$*); stage=build/$*/$$(basename "$$layout" .odb); \
+	if [ -z "$$layout" ]; then \
 	    echo "Error: $* has no layout database under build/$*"; exit 1; \
+	elif [ -f $$stage.v ]; then \
+	    cp $$stage.v $(MEASURE)/$*/final.v; \
 	else \
-	    echo "$*: netlist written from $(call level_layout,$*)"; \
-	    MEASURE_LAYOUT=$(call level_layout,$*) MEASURE_NETLIST=$(MEASURE)/$*/final.v \
-	        $(LAYOUT) -log $(MEASURE)/$*/final_netlist.log scripts/final_netlist.tcl > /dev/null; \
-	fi
+	    MEASURE_LAYOUT=$$layout MEASURE_NETLIST=$(MEASURE)/$*/final.v \
+	        $(LAYOUT) -log $(MEASURE)/$*/final_netlist.log scripts/final_netlist.tcl > /dev/null || exit 1; \
+	fi; \
+	if [ -f $$stage.spef ]; then \
+	    cp $$stage.spef $(MEASURE)/$*/final.spef; \
+	fi; \
+	echo "$*: netlist$$([ -f $$stage.spef ] && echo ' and parasitics') of $$layout"
 
 # ----------------------------------------------------------------------------
 # Cell counts

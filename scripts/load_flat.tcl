@@ -69,4 +69,16 @@ foreach {path spef} $parasitics {
         read_spef -path $path $spef
     }
 }
+
+# A netlist read against parasitics of another run leaves many drivers bare,
+# where a matching pair leaves only unconnected outputs.
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+    fail "no count of unannotated drivers"
+}
+set nets [llength [get_nets -hierarchical *]]
+if {$bare > 0.005 * $nets} {
+    fail "$bare drivers have no parasitics, so the netlists and parasitics do not belong together"
+}
+puts "$bare drivers without parasitics on $nets nets"
 puts "Loaded $top in mode $mode at the $corner corner"
