@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/ntt_top/1_synth.v"
-def   = "build/ntt_top/5_route.def"
+def   = "build/ntt_top/6_final.def"
 gds   = "build/ntt_top/6_final.gds"
 
 # ============================================================================
