@@ -4,9 +4,12 @@
 # ============================================================================
 # Arguments: top modules (one word, or several in one quoted word), work
 # folder, then sources, defines and plusargs (absolute paths). Cell timing is
-# left out, so the netlist runs at zero delay. With NETLIST_ACTIVITY set, toggle counts of the scope NETLIST_ACTIVITY_SCOPE
-# are written to that file as SAIF from NETLIST_ACTIVITY_FROM_PS on; the time
-# is in ps, which holds while the finest time precision of the sources is 1 ps.
+# left out, so the netlist runs at zero delay.
+#
+# With NETLIST_ACTIVITY set, the toggle counts of the scope
+# NETLIST_ACTIVITY_SCOPE are written to that file as SAIF, from
+# NETLIST_ACTIVITY_FROM_PS on. That time is in ticks of the finest precision
+# among the sources, which must be 1 ps.
 set -eu
 
 tops=()
