@@ -15,7 +15,8 @@ CLOCK_INSERTION_PS      := 640
 CLOCK_SKEW_PS           := 120
 PART_CLOCK_INSERTION_PS := 290
 
-MEASURE_TARGETS := gate-share slvt-share scan-shift-part scan-shift-top clock-tree-part clock-tree
+MEASURE_TARGETS := gate-share slvt-share scan-shift-part scan-shift-top clock-tree-part clock-tree \
+                   flat-timing-part flat-timing
 .PHONY: measure measure-netlists $(MEASURE_TARGETS) $(MEASURE_LEVELS:%=measure-netlist-%)
 
 # Every measurement runs, and the summary names those that failed
@@ -82,7 +83,7 @@ scan-shift-top: measure-netlists
 	scripts/scan_shift.sh ntt_top $(MEASURE)/scan_ntt_top $(call level_netlist,ntt_top) $(call level_netlist,ntt_part)
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Clock tree and flat timing
 # ----------------------------------------------------------------------------
 
 # Sessions of the partition alone, and of the top with each copy's parasitics
@@ -108,3 +109,16 @@ clock-tree: measure-netlists
 	$(call require_spef,ntt_part,flat_clock)
 	$(call require_spef,ntt_top,flat_clock)
 	@status=0; $(foreach corner,slow fast,$(top_session) $(call clock_run,$(corner),flat_clock,$(CLOCK_INSERTION_PS))) exit $$status
+
+timing_run = MEASURE_MODE=$(1) MEASURE_CORNER=$(2) MEASURE_LIBS="$(call corner_libs,$(2))" MEASURE_FIGURE=$(3) \
+    $(LAYOUT) -log $(MEASURE)/$(3)_$(1)_$(2).log scripts/flat_timing.tcl > /dev/null || status=1; \
+    grep -E "^Error" $(MEASURE)/$(3)_$(1)_$(2).log; sed -n '/^Launch /,$$p' $(MEASURE)/$(3)_$(1)_$(2).log | grep -v -e "^$$" -e "^\[WARNING";
+
+flat-timing-part: measure-netlist-ntt_part
+	$(call require_spef,ntt_part,part_flat)
+	@status=0; $(foreach mode,func shift bist,$(foreach corner,slow fast,$(part_session) $(call timing_run,$(mode),$(corner),part_flat))) exit $$status
+
+flat-timing: measure-netlists
+	$(call require_spef,ntt_part,flat)
+	$(call require_spef,ntt_top,flat)
+	@status=0; $(foreach mode,func shift bist,$(foreach corner,slow fast,$(top_session) $(call timing_run,$(mode),$(corner),flat))) exit $$status
