@@ -77,14 +77,14 @@ $(CI_LEVELS:%=ci-early-%): ci-early-%: ci-flow-%
 
 # signoff/pending names each routed miss that may stand
 $(CI_LEVELS:%=ci-layout-%): ci-layout-%: ci-flow-%
-	$(call ci_step,ci/layout/$*,test -f build/$*/5_route.def && \
+	$(call ci_step,ci/layout/$*,test -f build/$*/6_final.def && \
 	    signoff run signoff/$*.toml --only $(CI_LAYOUT) -j $(CI_THREADS) --out $(CI_OUT)/layout_$*)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets, on the furthest layout of each level
 # ----------------------------------------------------------------------------
 
-ci_layout = $(firstword $(wildcard build/$(1)/5_route.def) build/$(1)/3_place.def)
+ci_layout = $(firstword $(wildcard build/$(1)/6_final.def build/$(1)/5_route.def) build/$(1)/3_place.def)
 
 $(CI_LEVELS:%=ci-floorplan-%): ci-floorplan-%: ci-flow-%
 	$(call ci_step,ci/floorplan/$*,python3 scripts/check_floorplan.py $* $(call ci_layout,$*) \
