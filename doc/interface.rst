@@ -110,14 +110,21 @@ partitions' egress latency of three cycles, the collection register and the
 output register), so the receiver's share is at most 57 cycles from a beat to
 the credit that returns it.
 
-2.3  Start after reset
-----------------------
+2.3  Link reset
+---------------
 
 Both link partners clear their credit state on ``rst_n``. Neither side sends a
 credit or a beat before cycle LINK_START = 32, counted from the first clk edge
 at which ``rst_n`` is sampled high as cycle 0. The engine accepts a beat or a
-credit in cycle LINK_START itself. While ``rst_n`` is low the engine sends no
-credit and no beat, and ignores ``in_valid`` and ``out_credit``.
+credit in cycle LINK_START itself.
+
+``rst_n`` is asserted asynchronously, but it reaches the link registers through
+the clk-domain reset path. Counting the first clk edge at which ``rst_n`` is
+sampled low as edge 1, ``in_credit`` and ``out_valid`` can still be sampled
+high at edges 1 and 2, and are sampled low at every later edge until ``rst_n``
+rises. A partner must keep to the same rule for ``in_valid`` and
+``out_credit``. A beat or a credit that either side sends at edge 1 or 2 has
+no effect after the reset, because both sides clear their credit state.
 
 ================
 3  Register map
@@ -324,14 +331,27 @@ IRQ_STATUS clear and a new completion in one      The bit stays set.
 pclk cycle
 CTRL write while the clk side is in reset         Completed at once with PSLVERR.
 rst_n asserted while a CTRL write waits           Completed with PSLVERR once CLK_IN_RESET is seen.
-presetn asserted while a CTRL write waits         The transfer is abandoned. A clk-side answer that arrives
-                                                  during the reset is discarded. An accepted start still runs.
+presetn asserted during an APB transfer           The requester drops the transfer and starts none while
+                                                  presetn is low, as AMBA APB requires. The transfer may or
+                                                  may not take effect, and a start that it raised runs to
+                                                  its end. A clk-side answer that arrives during the reset
+                                                  is discarded. Counting the first pclk edge at which
+                                                  presetn is sampled low as edge 1, a transfer can still
+                                                  complete at edges 1 and 2, and PREADY is low at every
+                                                  later edge until presetn rises.
 APB access in the first cycle after presetn       Waits with PREADY low until the pclk side leaves reset,
                                                   then completes against reset values.
-CTRL write in the first cycle after rst_n         Rejected with PSLVERR until the clk side is out of reset
-                                                  (section 5).
-Link beat or credit in the first cycles after     Not allowed before LINK_START. A credit or beat in cycle
-rst_n                                             LINK_START is accepted.
+CTRL write after rst_n rises                      Completed at once with PSLVERR until the fourth pclk edge
+                                                  after the start of clk cycle LINK_START + 3, counted as in
+                                                  section 2.3. A write whose access phase is sampled from
+                                                  that edge on waits for the sequencer's decision. A pclk
+                                                  edge that nearly coincides with the start of that clk
+                                                  cycle can count either way.
+Link beat or credit around rst_n                  Neither side sends one from the third clk edge at which
+                                                  rst_n is sampled low until cycle LINK_START after its
+                                                  release (section 2.3). One sent at the first two edges
+                                                  has no effect after the reset. One sent in cycle
+                                                  LINK_START is accepted.
 Credit and beat on one link in one cycle          Both count. The order is free.
 Beats of a pass while the previous pass drains    Allowed, against credits. The order is free, and the
                                                   results keep the column order.
