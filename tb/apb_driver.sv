@@ -25,7 +25,14 @@ module apb_driver
   // ==========================================================================
   // Requests come from the register access class of the bench package.
   // Outputs change DRIVE_NS after a pclk edge and inputs are read at the edge.
-  // A transfer that meets presetn low is abandoned and flagged as aborted.
+  // Like a requester on the same reset, the model drives no transfer while
+  // presetn is low: it drops one in progress when presetn falls and flags it
+  // as aborted.
+  always @(negedge presetn) begin
+    psel    = 1'b0;
+    penable = 1'b0;
+  end
+
   initial begin
     psel    = 1'b0;
     penable = 1'b0;
@@ -55,13 +62,13 @@ module apb_driver
       pprot   = 3'($urandom);
 
       @(posedge pclk);
-      if (!presetn) apb_aborted = 1'b1;
+      if (!psel) apb_aborted = 1'b1;
       #(DRIVE_NS);
-      penable = 1'b1;
+      if (!apb_aborted && presetn) penable = 1'b1;
 
       while (!apb_aborted) begin
         @(posedge pclk);
-        if (!presetn) begin
+        if (!psel) begin
           apb_aborted = 1'b1;
         end else if (pready === 1'b1) begin
           if (pslverr !== 1'b0 && pslverr !== 1'b1) fail($sformatf("pslverr unknown at address %h", paddr));

@@ -17,6 +17,7 @@ module link_sink
   int unsigned grant_percent = 100;
   int unsigned limit         = CREDIT_LIMIT;
   bit          stall         = 1'b0;
+  int          budget        = -1;    // credits left to grant, -1 for no limit
 
   // ==========================================================================
   // State
@@ -30,7 +31,8 @@ module link_sink
   longint unsigned clock_count   = 0;
   longint unsigned first_grant   = 0;
   longint unsigned last_beat     = 0;
-  int unsigned     reset_cycles  = 0;
+  int unsigned     reset_edges   = 0;
+  int unsigned     reset_lag     = 0;
   bit              granted       = 1'b0;
 
   task automatic expect_beat(input beat_t data, input int unsigned pass, input int unsigned first_element);
@@ -81,23 +83,29 @@ module link_sink
   // ==========================================================================
   // Beats in, credits out
   // ==========================================================================
-  // Like the source, the receiver clears its credits while rst_n is low and
-  // gates its credit pulse with rst_n.
+  // Same reset rule as the source. A beat at edge 1 or 2 of rst_n low belongs
+  // to the aborted job and is not checked.
   logic credit_q;
 
-  assign out_credit = credit_q & rst_n;
+  assign out_credit = credit_q;
 
   always @(posedge clk) begin
     clock_count++;
     if (!rst_n) begin
-      credit_q <= 1'b0;
-      outstanding = 0;
-      cycle       = 0;
-      granted     = 1'b0;
-      if (reset_cycles > 16 && out_valid !== 1'b0) fail($sformatf("out_valid is %b while rst_n is low", out_valid));
-      reset_cycles++;
+      reset_edges++;
+      if (reset_edges == 1) reset_lag = $urandom_range(QUIET_EDGE - 2);
+      if (reset_edges >= QUIET_EDGE && out_valid !== 1'b0)
+        fail($sformatf("out_valid is %b at clk edge %0d of rst_n low", out_valid, reset_edges));
+      if (reset_edges > reset_lag) begin
+        credit_q <= 1'b0;
+        outstanding = 0;
+        cycle       = 0;
+        granted     = 1'b0;
+      end else begin
+        credit_q <= cycle >= LINK_START && !stall && budget != 0 && outstanding < limit;
+      end
     end else begin
-      reset_cycles = 0;
+      reset_edges = 0;
 
       if (out_valid === 1'b1) begin
         if (outstanding == 0) fail("output beat without a credit");
@@ -108,9 +116,10 @@ module link_sink
         fail("out_valid unknown");
       end
 
-      if (cycle >= LINK_START && !stall && outstanding < limit && $urandom_range(99) < grant_percent) begin
+      if (cycle >= LINK_START && !stall && budget != 0 && outstanding < limit && $urandom_range(99) < grant_percent) begin
         credit_q <= 1'b1;
         outstanding++;
+        if (budget > 0) budget--;
         if (!granted) first_grant = cycle;
         granted = 1'b1;
       end else begin

@@ -30,7 +30,8 @@ module link_source
   longint unsigned credits_taken = 0;
   longint unsigned beats_sent    = 0;
   longint unsigned last_credit   = 0;
-  int unsigned     reset_cycles  = 0;
+  int unsigned     reset_edges   = 0;
+  int unsigned     reset_lag     = 0;
 
   task automatic push(input beat_t beat);
     pending.push_back(beat);
@@ -54,23 +55,34 @@ module link_source
   // ==========================================================================
   // Credits in, beats out
   // ==========================================================================
+  // Counting the first clk edge that samples rst_n low as edge 1, either side
+  // may still send at edges 1 and 2, and nothing from edge 3 on. The source
+  // reacts to rst_n at edge 1 or, at random, one edge later, so the engine
+  // also sees the latest beat that a partner may send.
   logic valid_q;
 
-  // The valid is gated with rst_n, so no beat leaves while the engine is in
-  // reset. A credit in the first cycles of a reset is ignored, because the
-  // engine aligns its reset to clk.
-  assign in_valid = valid_q & rst_n;
+  assign in_valid = valid_q;
 
   always @(posedge clk) begin
     clock_count++;
     if (!rst_n) begin
-      valid_q <= 1'b0;
-      usable_from.delete();
-      cycle = 0;
-      if (reset_cycles > 16 && in_credit !== 1'b0) fail($sformatf("in_credit is %b while rst_n is low", in_credit));
-      reset_cycles++;
+      reset_edges++;
+      if (reset_edges == 1) reset_lag = $urandom_range(QUIET_EDGE - 2);
+      if (reset_edges >= QUIET_EDGE && in_credit !== 1'b0)
+        fail($sformatf("in_credit is %b at clk edge %0d of rst_n low", in_credit, reset_edges));
+      if (reset_edges > reset_lag) begin
+        valid_q <= 1'b0;
+        usable_from.delete();
+        cycle = 0;
+      end else if (usable_from.size() > 0 && pending.size() > 0) begin
+        valid_q <= 1'b1;
+        in_data <= pending.pop_front();
+        void'(usable_from.pop_front());
+      end else begin
+        valid_q <= 1'b0;
+      end
     end else begin
-      reset_cycles = 0;
+      reset_edges = 0;
 
       if (in_credit === 1'b1) begin
         if (cycle <= LINK_START) fail($sformatf("in_credit %0d cycles after reset release", cycle - 1));

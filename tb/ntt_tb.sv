@@ -102,9 +102,16 @@ module ntt_tb;
     .pslverr (apb_pslverr)
   );
 
-  longint unsigned clk_count = 0;
+  longint unsigned clk_count    = 0;
+  realtime         clk_edge_ns  = 0.0;
+  realtime         pclk_edge_ns = 0.0;
 
-  always @(posedge clk) clk_count++;
+  always @(posedge clk) begin
+    clk_count++;
+    clk_edge_ns = $realtime;
+  end
+
+  always @(posedge pclk) pclk_edge_ns = $realtime;
 
   // ==========================================================================
   // Run control
@@ -160,10 +167,20 @@ module ntt_tb;
     hold_presetn(cycles);
   endtask
 
+  // A reset must not change in the timestep of a clock edge, or the bench and
+  // the design may disagree on the first edge that samples it. An edge whose
+  // time is not yet recorded shows as one period after the last.
+  task automatic leave_edges();
+    while ($realtime - clk_edge_ns < 0.005 || clk_edge_ns + clk_period_ns - $realtime < 0.005
+           || $realtime - pclk_edge_ns < 0.005 || pclk_edge_ns + PCLK_NS - $realtime < 0.005)
+      #0.01;
+  endtask
+
   // Both asserted at one instant, each released after its own minimum. The
   // task returns just after presetn, the later of the two, is released.
   task automatic reset_both_at(input real delay_ns);
     #(delay_ns);
+    leave_edges();
     rst_n   = 1'b0;
     presetn = 1'b0;
     fork
@@ -326,6 +343,19 @@ module ntt_tb;
   // ==========================================================================
   // Monitors
   // ==========================================================================
+  // No transfer completes from the third pclk edge that samples presetn low
+  int unsigned presetn_edges = 0;
+
+  always @(posedge pclk) begin
+    if (presetn) begin
+      presetn_edges = 0;
+    end else begin
+      presetn_edges++;
+      if (presetn_edges >= QUIET_EDGE && apb_pready !== 1'b0)
+        fail($sformatf("pready is %b at pclk edge %0d of presetn low", apb_pready, presetn_edges));
+    end
+  end
+
   // JOB_DONE must follow the last output beat
   always @(posedge pclk) begin
     if (presetn && irq !== 1'b0 && irq !== 1'b1) fail("irq unknown");
@@ -552,6 +582,54 @@ module ntt_tb;
     bound_partitions = 0;
   endtask
 
+  // The pclk side sees the clk side out of reset from the fourth pclk edge
+  // after the start of clk cycle OPEN_CYCLE. A JOB_START is placed on the
+  // last pclk edge before that one, where it must complete at once with
+  // PSLVERR, or on that edge, where it must wait for the sequencer. Each
+  // release puts cycle OPEN_CYCLE at another fourteenth of the pclk period,
+  // at least 20 ps from either clock's edge.
+  task automatic release_sweep();
+    bit          error;
+    bit          aborted;
+    logic [31:0] data;
+    realtime     open_ns;
+    realtime     after_pclk;
+    realtime     probe_ns;
+    int unsigned slot;
+
+    // A start that reaches the sequencer is rejected rather than run
+    apb::write_ok(PART_EN, 32'h0);
+
+    for (int step = 0; step < 28; step++) begin
+      slot = step % 14;
+      @(posedge clk);
+      #(DRIVE_NS);
+      rst_n = 1'b0;
+      repeat (32) @(posedge clk);
+
+      forever begin
+        open_ns    = $realtime + (OPEN_CYCLE + 1) * clk_period_ns;
+        after_pclk = open_ns - pclk_edge_ns - PCLK_NS * $floor((open_ns - pclk_edge_ns) / PCLK_NS);
+        if (after_pclk > slot * clk_period_ns + 0.02 && after_pclk < (slot + 1) * clk_period_ns - 0.02) break;
+        @(posedge clk);
+      end
+      #(DRIVE_NS);
+      rst_n = 1'b1;
+
+      probe_ns = open_ns - after_pclk + OPEN_EDGE * PCLK_NS;
+      if (step < 14) probe_ns -= PCLK_NS;
+      #(probe_ns - 2.0 * PCLK_NS + DRIVE_NS - $realtime);
+      apb::access(1'b1, CTRL, JOB_START, 4'hF, 1'b1, data, error, aborted);
+      if (step < 14 && (apb_waited != 0 || !error))
+        fail($sformatf("JOB_START on the pclk edge before the clk side is seen out of reset: waited %0d, PSLVERR %0d",
+                       apb_waited, error));
+      if (step >= 14 && apb_waited == 0)
+        fail("JOB_START on the pclk edge that sees the clk side out of reset completed at once");
+    end
+
+    apb::write_ok(PART_EN, 32'h3F);
+  endtask
+
   task automatic test_reset_clk();
     bit          error;
     bit          aborted;
@@ -590,6 +668,8 @@ module ntt_tb;
     apb::wait_status(CLK_IN_RESET, 32'h0, 20, "the clk side to leave reset");
     apb::check(STATUS, 32'h0, JOB_BUSY);
 
+    release_sweep();
+
     // Mid-traffic resets of exactly the minimum length, at varied points of
     // jobs on varied partitions. The last one is followed at once by a start.
     apb::write_ok(IRQ_ENABLE, JOB_DONE);
@@ -613,7 +693,13 @@ module ntt_tb;
       repeat ($urandom_range(200, 1500)) @(posedge clk);
       u_sink.stall = ($urandom_range(1) == 1);
       job_active = 1'b0;
-      pulse_rst_n(32);
+      fork
+        pulse_rst_n(32);
+        if (round == 3) begin
+          @(negedge rst_n);
+          u_sink.budget = 5;
+        end
+      join
       u_sink.stall = 1'b0;
     end
 
@@ -637,6 +723,13 @@ module ntt_tb;
     load_random_passes();
     program_job();
     start_job();
+
+    // The receiver granted exactly five credits from cycle LINK_START on, so
+    // exactly five beats come out until it grants more
+    repeat (3000) @(posedge clk);
+    if (u_sink.received.size() != 5)
+      fail($sformatf("%0d output beats against five credits granted from cycle LINK_START", u_sink.received.size()));
+    u_sink.budget = -1;
     wait_job(10000);
     if (u_sink.first_grant != LINK_START) fail($sformatf("first out_credit in cycle %0d", u_sink.first_grant));
   endtask
@@ -981,7 +1074,7 @@ module ntt_tb;
       forever #(clk_period_ns / 2.0) clk = ~clk;
       begin
         #(pclk_phase_ns);
-        forever #5.0 pclk = ~pclk;
+        forever #(PCLK_NS / 2.0) pclk = ~pclk;
       end
       forever #5.0 tclk = ~tclk;
       watchdog(test_name == "reset_both" ? 200000.0 : 60000.0);

@@ -13,6 +13,14 @@ package ntt_tb_pkg;
   localparam int          CREDIT_LIMIT = 64;
   localparam int          LINK_START   = 32;
   localparam int          SLOT_COLUMNS = 32;
+  localparam real         PCLK_NS      = 10.0;
+
+  // Reset edges at the ports. Outputs are quiet from the third edge that
+  // samples a reset low. The pclk side sees the clk side out of reset from
+  // the fourth pclk edge after the start of clk cycle LINK_START + 3.
+  localparam int          QUIET_EDGE   = 3;
+  localparam int          OPEN_CYCLE   = LINK_START + 3;
+  localparam int          OPEN_EDGE    = 4;
 
   // Bench outputs driven from tasks change this long after a clock edge
   localparam real         DRIVE_NS     = 0.1;
