@@ -8,7 +8,8 @@ MEASURE_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 MEASURE_COPIES := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5
 
 export MEASURE_LEFS = $(CELL_LEFS) $(foreach macro,$(MEASURE_MACROS),$(KIT)/lef/$(macro).lef)
-corner_libs = $(call cell_libs,$(if $(filter slow,$(1)),SS,FF)) $(foreach macro,$(MEASURE_MACROS),$(KIT_LIBS)/$(macro).lib)
+corner_libs = $(call cell_libs,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))) \
+    $(foreach macro,$(MEASURE_MACROS),$(KIT_LIBS)/$(macro).lib)
 
 # Limits of the specification
 CLOCK_INSERTION_PS      := 640
@@ -16,7 +17,7 @@ CLOCK_SKEW_PS           := 120
 PART_CLOCK_INSERTION_PS := 290
 
 MEASURE_TARGETS := gate-share slvt-share scan-shift-part scan-shift-top clock-tree-part clock-tree \
-                   flat-timing-part flat-timing
+                   flat-timing-part flat-timing power-ratio
 .PHONY: measure measure-netlists $(MEASURE_TARGETS) $(MEASURE_LEVELS:%=measure-netlist-%)
 
 # Every measurement runs, and the summary names those that failed
@@ -122,3 +123,15 @@ flat-timing: measure-netlists
 	$(call require_spef,ntt_part,flat)
 	$(call require_spef,ntt_top,flat)
 	@status=0; $(foreach mode,func shift bist,$(foreach corner,slow fast,$(top_session) $(call timing_run,$(mode),$(corner),flat))) exit $$status
+
+# ----------------------------------------------------------------------------
+# Power ratios
+# ----------------------------------------------------------------------------
+
+power-ratio: measure-netlists
+	$(call require_spef,ntt_part,power)
+	$(call require_spef,ntt_top,power)
+	$(top_session) MEASURE_LIBS="$(call corner_libs,typ)" python3 scripts/power_ratio.py \
+	    --netlist $(call level_netlist,ntt_top) --block ntt_part $(call level_netlist,ntt_part) \
+	    --models $(MEASURE_MACROS:%=rtl/models/%.sv) --lef $(MEASURE_LEFS) \
+	    --session "$(LAYOUT)" --work $(MEASURE)/power
