@@ -21,13 +21,12 @@ MACRO = re.compile(r"^fake(ram|regfile)")
 def trace(graph, roots):
     """Walk the clock network from the root nets.
 
-    Returns the states (gated or not) in which each register's clock pin is
-    reached, the states at each hardened block's pins, macro clock pins and
-    data pins that a clock reaches.
+    Returns the states (gated or not) in which each register's clock pin and
+    each hardened block's pin is reached, and the data pins that a clock
+    reaches. Macro clock pins end the walk.
     """
     registers = {}
     blocks = {}
-    macros = {}
     data_pins = []
     seen = set()
     pending = [(net, gated) for net, gated in roots]
@@ -49,14 +48,12 @@ def trace(graph, roots):
                 else:
                     data_pins.append((index, pin))
             elif MACRO.match(master):
-                if "clk" in pin:
-                    macros.setdefault(index, set()).add(gated)
-                else:
+                if "clk" not in pin:
                     data_pins.append((index, pin))
             else:
                 for driver_net in outputs_of(graph, index):
                     pending.append((driver_net, gated))
-    return registers, blocks, macros, data_pins
+    return registers, blocks, data_pins
 
 
 def outputs_of(graph, index):
@@ -127,7 +124,7 @@ def main():
         if clock not in ports:
             netlist.fail(f"{top_name} has no clock port {clock}")
         roots.append((top.net_of_port(clock), False))
-    registers, blocks, macros, data_pins = trace(top, roots)
+    registers, blocks, data_pins = trace(top, roots)
 
     tally = Tally()
     ungated = []
@@ -153,7 +150,7 @@ def main():
         for pin, states in entries.items():
             for gated in states:
                 block_roots.append((graph.net_of_port(pin), gated))
-        inner, _, inner_macros, inner_data = trace(graph, block_roots)
+        inner, _, inner_data = trace(graph, block_roots)
         data_pins += [(index, f"{graph.name(i)}/{pin}") for i, pin in inner_data]
         copy = Tally()
         for inner_index in register_indices(graph):
@@ -167,7 +164,7 @@ def main():
         rows.append((top.name(index), copy.total(), copy.gated()))
 
         if master not in alone:
-            own, _, _, _ = trace(graph, [(graph.net_of_port(pin), False) for pin in entries])
+            own, _, _ = trace(graph, [(graph.net_of_port(pin), False) for pin in entries])
             behind = sum(own.get(i) == {True} for i in register_indices(graph))
             alone[master] = (len(register_indices(graph)), behind)
 
