@@ -15,10 +15,13 @@ if {$mode ni {func shift bist flow}} {
 # Clocks
 # ============================================================================
 
-# Every clock port carries its clock in every mode, and test_mode selects at the root muxes
-create_clock -name clk  -period 714   [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
-create_clock -name tclk -period 10000 [get_ports tclk]
+if {$mode ne "shift"} {
+    create_clock -name clk  -period 714   [get_ports clk]
+    create_clock -name pclk -period 10000 [get_ports pclk]
+}
+if {$mode in {shift flow}} {
+    create_clock -name tclk -period 10000 [get_ports tclk]
+}
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
@@ -42,6 +45,8 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x128 */fa
 if {$mode in {func bist}} {
     # Functional modes: clk and pclk on the roots, reset synchronizers live
     set_case_analysis 0 [get_ports test_mode]
+    # The root muxes are gates, through which test_mode alone does not stop tclk in the timer, so tclk is held too
+    set_case_analysis 0 [get_ports tclk]
     # Functional modes: clock gates follow their functional enables
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -49,6 +54,8 @@ if {$mode in {func bist}} {
 if {$mode eq "shift"} {
     # Shift: tclk on both roots
     set_case_analysis 1 [get_ports test_mode]
+    # The tester stops the functional clocks, which the root muxes' gates would otherwise pass in the timer
+    set_case_analysis 0 [get_ports {clk pclk}]
     # Shift: every clock gate open and every flop on its chain
     set_case_analysis 1 [get_ports scan_en]
 }

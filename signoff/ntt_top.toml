@@ -61,19 +61,14 @@ output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
-# Each mode creates all three clocks; the root muxes pass only its own
 [[timing.clock]]
 name           = "pclk"
+modes          = ["func", "bist"]
 uncertainty_ns = [0.010, 0.021]
 
 [[timing.clock]]
 name           = "tclk"
-uncertainty_ns = [0.010, 0.021]
-
-[[timing.clock]]
-name           = "clk"
 modes          = ["shift"]
-period_ns      = 0.714
 uncertainty_ns = [0.010, 0.021]
 
 # ============================================================================
