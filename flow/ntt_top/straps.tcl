@@ -43,6 +43,17 @@ foreach net_name {VDD VSS} {
             dict lappend metal [$layer getName] $copy
         }
 
+        # The M9 straps end on the last M8 strap of their net, and its copy
+        # lies one shift further north, so every M9 strap runs on to it.
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            set extension [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $shift}]]
+            odb::dbSBox_create $swire [$box getTechLayer] {*}$extension STRIPE
+            dict lappend metal M9 $extension
+        }
+
         # Each via to M8 or M9 is copied onto the new crossings that hold
         # metal of its net on both of its layers.
         foreach box $vias {
