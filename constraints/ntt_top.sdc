@@ -130,20 +130,39 @@ set_output_delay {*}$apb_outside -min 0           $apb_outputs
 # Test interface (tclk)
 # ============================================================================
 
-# Outside shift and the flow the test ports hold still, and they take the link budgets against clk
-if {$mode in {shift flow}} {
-    set test_outside [at_mean_arrival tclk]
-    set test_input_budget  3000
-    set test_output_budget 3000
+set scan_inputs   [get_ports scan_in*]
+set enable_inputs [get_ports {test_mode scan_en}]
+
+if {$mode eq "shift"} {
+    set tclk_outside [at_mean_arrival tclk]
+    set_input_delay  {*}$tclk_outside -max 3000 $test_inputs
+    set_input_delay  {*}$tclk_outside -min 0    $test_inputs
+    set_output_delay {*}$tclk_outside -max 3000 $test_outputs
+    set_output_delay {*}$tclk_outside -min 0    $test_outputs
 } else {
-    set test_outside [at_mean_arrival clk]
-    set test_input_budget  290
-    set test_output_budget 320
+    # Outside shift the scan ports follow functional flops, so they take the link budgets
+    set clk_outside [at_mean_arrival clk]
+    set_input_delay  {*}$clk_outside -max 290 $scan_inputs
+    set_input_delay  {*}$clk_outside -min 0   $scan_inputs
+    set_output_delay {*}$clk_outside -max 320 $test_outputs
+    set_output_delay {*}$clk_outside -min 0   $test_outputs
 }
-set_input_delay  {*}$test_outside -max $test_input_budget  $test_inputs
-set_input_delay  {*}$test_outside -min 0                   $test_inputs
-set_output_delay {*}$test_outside -max $test_output_budget $test_outputs
-set_output_delay {*}$test_outside -min 0                   $test_outputs
+
+if {$mode in {func bist}} {
+    set_input_delay  {*}$clk_outside -max 290 $enable_inputs
+    set_input_delay  {*}$clk_outside -min 0   $enable_inputs
+}
+
+# The flow times the shift paths against tclk beside the functional budgets
+if {$mode eq "flow"} {
+    set tclk_outside [at_mean_arrival tclk]
+    set_input_delay  {*}$tclk_outside -max 3000 $enable_inputs
+    set_input_delay  {*}$tclk_outside -min 0    $enable_inputs
+    set_input_delay  {*}$tclk_outside -max 3000 -add_delay $scan_inputs
+    set_input_delay  {*}$tclk_outside -min 0    -add_delay $scan_inputs
+    set_output_delay {*}$tclk_outside -max 3000 -add_delay $test_outputs
+    set_output_delay {*}$tclk_outside -min 0    -add_delay $test_outputs
+}
 
 # ============================================================================
 # Crossings and resets
