@@ -35,7 +35,7 @@ name      = "irq"
 modes     = ["func", "bist"]
 output_ns = [0.0, 4.5]
 
-# Test ports hold still outside shift and take the link budgets
+# Outside shift the scan ports follow functional flops and take the link budgets
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "bist"]
