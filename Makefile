@@ -165,3 +165,4 @@ clean-block:
 FORCE:
 
 -include flow/ci.mk
+-include flow/measure.mk
