@@ -580,6 +580,15 @@ module ntt_tb;
     $display("16 result columns sent %0d cycles after the output resumed", clk_count - resume);
     wait_job(10000);
     bound_partitions = 0;
+
+    // Every other partition alone, through half its result slots. Alone, a
+    // partition's result beats cross from one column into the next.
+    for (int other = 0; other < 6; other++) begin
+      if (other == part) continue;
+      new_job(1, 6'(1 << other));
+      set_pass(0, 3, 3, stimulus::root());
+      run_job(5000);
+    end
   endtask
 
   // The pclk side sees the clk side out of reset from the fourth pclk edge
