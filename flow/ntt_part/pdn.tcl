@@ -15,12 +15,24 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 straps take the current sideways to the supply pins, which lie only
+# where the top's M7 straps cross. At 0.288 um they dropped 1.1 % from a
+# register file; twice as many straps left global routing short.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macros: their M4 supply bars join the M5 straps that cross them
+# Register files: each draws about 6.7 mW on 8.4 um of width, more than the
+# core's M5 straps and their cuts carry up to M6 within the drop limit. Wide
+# M5 straps at half the core's pitch give them five times the cuts.
+define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+    -orient {R0 MX MY R180} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.312 -spacing 0.363 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
+# Other macros: their M4 supply bars join the M5 straps that cross them
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
     -orient {R0 MX MY R180} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
