@@ -49,6 +49,16 @@ extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $build/5_route.spef
 read_spef $build/5_route.spef
 
+# ----------------------------------------------------------------------------
+# Changes of the block's own on the routed database
+# ----------------------------------------------------------------------------
+
+# An ECO here changes no wire, so the parasitics just written still hold.
+if {[file exists $block_dir/eco.tcl]} {
+    source $block_dir/eco.tcl
+    save_stage 5_route 1
+}
+
 # Global routing stops on overflow, so a routed stage has none. Gcells that
 # use the tracks kept back by the adjustment are counted as crowded.
 report_stage 5_route [dict create \

@@ -48,7 +48,8 @@ PLACE_SETTINGS := $(PLACE_DENSITY)
 
 CTS_SCRIPTS    := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 CTS_SETTINGS   :=
-ROUTE_SCRIPTS  := flow/lib/common.tcl flow/lib/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+ROUTE_SCRIPTS  := flow/lib/common.tcl flow/lib/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl \
+                  $(BLOCK_DIR)/eco.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
 
 # ----------------------------------------------------------------------------
