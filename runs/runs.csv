@@ -6,5 +6,6 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilizati
 005_top_first_place,ntt_top,4_cts,-48.0,-4935.5,10.3,,,6430.8,45694,0.8437,0.1698,first top floorplan and placement; clock tree by the stock builder
 006_route_margin,ntt_part,4_cts,-9.9,-24.2,-55.5,,,6757.0,45023,0.592,0.0897,global route overflow after the repair on routed estimates; stage shown is the last that passed
 007_top_clock_route,ntt_top,5_route,-79.1,-27084.9,3.3,0,219,8388.5,68614,0.8542,0.2526,"plan's trunk and partition gates, delayed spine trees; 10,000 repair buffers on nets into and over partitions; DRC at the north pins"
+008_staggered_tile_store,ntt_part,5_route,16.2,0.0,7.6,0,0,6836.8,45084,0.5948,0.1714,tile banks flush north and south in turn; scan input floor of half a cycle
 009_top_crosstalk_off,ntt_top,5_route,-98.9,-17418.0,7.0,0,219,7692.4,65027,0.8505,0.15,"crosstalk repair off at the top, one spine delay stage, north pins spread; DRC at the north pins remains"
 010_top_pin_shapes,ntt_top,5_route,-3.2,-18.4,5.2,0,0,7289.2,59116,0.8483,0.1955,"north pins turned along M5 and M7; partition views of run 008; routed clean, flat insertion 506-553 ps"
