@@ -4,12 +4,14 @@
 # The flow's own mode leaves test_mode and scan_en free, where sign-off's
 # functional mode holds them. The link outputs and the ends of the scan
 # chains at the north edge miss only there, so the routed top is repaired
-# once more with the functional constraints.
+# once more with the functional constraints. The slow corner is loaded
+# alone, as sign-off times it: with the fast one beside it, the repair read
+# the link outputs about 25 ps better than sign-off did.
 
 source flow/lib/common.tcl
 
 set ::env(SIGNOFF_MODE) func
-load_stage 5_route {slow fast}
+load_stage 5_route {slow}
 run_hook setup
 read_spef $build/5_route.spef
 
