@@ -293,8 +293,10 @@ pclk cycles, each with its clock running. The Engine Specification, section
 while the logic behind it is in reset.
 
 The clk side counts as out of reset from cycle LINK_START (section 2.3).
-CLK_IN_RESET is set within 3 pclk cycles of ``rst_n`` falling, and is cleared
-within 3 pclk cycles of that cycle. While the pclk side is in
+CLK_IN_RESET is set within 3 pclk cycles of ``rst_n`` falling. It is cleared
+at the fourth pclk edge after the start of clk cycle LINK_START + 3, which is
+30 to 42 ns after cycle LINK_START, and a CTRL write completes at once with
+PSLVERR until that edge. While the pclk side is in
 reset (``presetn`` low, and up to 3 pclk cycles after it is sampled high)
 PREADY is held low, so a transfer started then waits.
 
