@@ -126,10 +126,11 @@ $(BUILD)/5_route.def $(BUILD)/5_route.spef: $(BUILD)/5_route.odb
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 
 # The final GDS takes each cell's layout from the kit and the hardened blocks.
-# Macros without a layout stay empty cells.
+# Macros without a layout stay empty cells. The database is named as well,
+# because make does not look again at a DEF that has no recipe of its own.
 GDS_FILES := $(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(BLOCK_GDS)
 GDS_EMPTY ?= fake(ram|regfile)_.*
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/lib/gds.py $(BLOCK_GDS)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/6_final.odb flow/lib/gds.py $(BLOCK_GDS)
 	klayout -zz -r flow/lib/gds.py -rd lyt=$(KIT)/KLayout/asap7.lyt -rd def_file=$< \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" \
 	    -rd empty='$(GDS_EMPTY)' -rd out=$@ > $(BUILD)/logs/6_final.gds.log 2>&1
