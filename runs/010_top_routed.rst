@@ -53,3 +53,67 @@ bump feed points of the top row, which sign-off's drop analysis refused:
 
 The M9 straps now run on to their net's last M8 strap, in the floorplan and,
 for this database, by the grid ECO (30 vias added).
+
+4 Results
+=========
+
+The table below gives the figures of the final database at the slow corner,
+with the partition counted by its views.
+
+=========================== =========================================
+Figure                      Value
+=========================== =========================================
+Standard cells              61,790 (cell area 7,452 um2)
+Utilization                 84.9 % of the core, partitions included
+SLVT share                  18.8 %
+Router violations           0
+Global route overflow       0
+Partition clock pins        300-309 ps
+Spine registers             506-540 ps
+Partition registers (flat)  507-549 ps
+Flat insertion and skew     549 ps, 43 ps
+=========================== =========================================
+
+The flat figures add the partition's internal latency (207 to 240 ps from its
+clock pin, measured on its routed database) to each partition pin's arrival.
+Setup and hold by mode and corner, from the project's own timing of the
+final database with tclk taken as idle outside shift, are listed below.
+
+=========== ============ ============ ============ ============
+Mode        Setup, slow  Hold, slow   Setup, fast  Hold, fast
+=========== ============ ============ ============ ============
+func        +14.7 ps     +45.8 ps     +111.2 ps    +25.1 ps
+bist        +14.7 ps     +45.8 ps     +111.2 ps    +25.1 ps
+shift       +4,655 ps    +14.1 ps     +4,752 ps    +13.4 ps
+=========== ============ ============ ============ ============
+
+5 Sign-off
+==========
+
+Two whole runs of the sign-off command were ended by the machine running out
+of memory, while other runs shared it, and a third was still running when
+this record was written. The checks that finished are listed below.
+
+=============== ====== ==================================================
+Check           Result Figure or cause
+=============== ====== ==================================================
+passed          pass   lock, size, design, structure, bench, equiv,
+                       coverage, rtl, crossings, placement, grid
+ir              fail   VDD 3.48 % (24.4 mV) near (177.6, 266.5) um, VSS
+                       2.57 %, against the top's 1.9 %
+lvs             fail   one short from VDD to VSS, not yet located; no
+                       overlap of the two nets on M6 to M9
+gatesim         fail   every bench run, from each random start, stops on
+                       the assertion at line 140 of the partition's
+                       stage two
+slack           fail   in the functional modes tclk passes the root mux,
+                       which synthesis built as an OA222 with a
+                       consensus term that case analysis cannot cut
+electrical      fail   11 APB inputs reach logic with no buffer
+=============== ====== ==================================================
+
+The drop lies in the spine, whose rails reach M7 through via stacks alone,
+with no M5 or M6 straps. The paired M8 and M9 straps do not reach it. The
+partition was rebuilt while the third run went on, so its lvs compared the
+top's GDS with a newer partition layout, and the top's GDS must be merged
+again.
