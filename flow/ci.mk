@@ -6,12 +6,12 @@ CI_OUT       := build/ci
 CI_THREADS   := 4
 CI_LEVELS    := ntt_part ntt_top
 CI_FUNCTION  := lock,design,bench,mutants
-CI_LAYOUT    := placement,macros,grid,routing,slack
+CI_LAYOUT    := placement,macros,grid,slack
 CI_FLOW_GOAL ?= all
 CI_JOBS      := 4
 PENDING      := signoff/pending
 
-CI_STEPS     := bench flow early layout floorplan
+CI_STEPS     := bench flow early layout routes floorplan
 
 .PHONY: ci ci-steps ci-clean ci-bumps $(foreach step,$(CI_STEPS),$(CI_LEVELS:%=ci-$(step)-%))
 
@@ -72,13 +72,18 @@ $(CI_LEVELS:%=ci-early-%): ci-early-%: ci-flow-%
 	$(call ci_step,ci/early/$*,signoff run signoff/$*.toml --early $(call ci_early_input,$*) -j $(CI_THREADS) --out $(CI_OUT)/early_$*)
 
 # ----------------------------------------------------------------------------
-# Routed layout: legal placement, supplies, routes and slack
+# Final layout: legal placement, supplies and slack, and apart from them the
+# routes, whose check takes longest
 # ----------------------------------------------------------------------------
 
-# signoff/pending names each routed miss that may stand
+# signoff/pending names each miss that may stand
 $(CI_LEVELS:%=ci-layout-%): ci-layout-%: ci-flow-%
 	$(call ci_step,ci/layout/$*,test -f build/$*/6_final.def && \
 	    signoff run signoff/$*.toml --only $(CI_LAYOUT) -j $(CI_THREADS) --out $(CI_OUT)/layout_$*)
+
+$(CI_LEVELS:%=ci-routes-%): ci-routes-%: ci-flow-%
+	$(call ci_step,ci/routes/$*,test -f build/$*/6_final.def && \
+	    signoff run signoff/$*.toml --only routing -j $(CI_THREADS) --out $(CI_OUT)/routes_$*)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets, on the furthest layout of each level
