@@ -1,0 +1,16 @@
+name,figure,value
+ntt_part,bench_ntt24_cycles,1.11848e+07
+ntt_part,bench_window_end_ns,3694
+ntt_part,bench_window_start_ns,1502
+ntt_part,cell_area_um2,6843.56
+ntt_part,core_area_um2,25127.1
+ntt_part,die_area_um2,25127.1
+ntt_part,excepted_endpoints,0
+ntt_part,exceptions,5
+ntt_part,hold_slack_ns,0.006402
+ntt_part,period_ns,0.714
+ntt_part,power_mw,79.527
+ntt_part,setup_slack_ns,0.00355
+ntt_part,synth_cells,39887
+ntt_part,timed_endpoints,50850
+ntt_part,wire_length_um,438019
