@@ -127,6 +127,7 @@ the ECO touches were run alone on the final layout, with the results below.
 .. code-block:: text
 
    PASS  lvs          7 of 7 items passed, 107 s
+   PASS  drc          3 of 3 items passed, 920 s
    PASS  routing      6 of 6 items passed, 652 s
    PASS  electrical   19 of 19 items passed, 748 s
    PASS  slack        54 of 54 items passed, 749 s
@@ -139,7 +140,6 @@ LVS on 675 cells. The GDS now depends on the database as well.
 8 Not checked
 =============
 
-Function, power, the drop and the decks other than LVS were not run on the
-final layout, which differs from that of section 5 by three buffers and two
+Function, power and the drop were not run on the final layout, which differs from that of section 5 by three buffers and two
 latch flavours. The drop margin is 0.009 %, so any growth of the register
 files' power in a later workload will fail it.
