@@ -167,3 +167,4 @@ FORCE:
 
 -include flow/ci.mk
 -include flow/measure.mk
+-include flow/release.mk
