@@ -31,3 +31,6 @@ define synth_recipe
 	SYNTH_REPORTS=$(BUILD)/reports/synth \
 	$(SYNTH_TOOL) --run-record $(BUILD)/logs/1_synth.run.json $(SYNTH_SCRIPT) > $(BUILD)/logs/1_synth.log 2>&1
 endef
+
+# Equivalence of the final netlists
+include tools/equiv.mk
