@@ -91,8 +91,11 @@ shift       +4,655 ps    +14.1 ps     +4,752 ps    +13.4 ps
 ==========
 
 Two whole runs of the sign-off command were ended by the machine running out
-of memory, while other runs shared it, and a third was still running when
-this record was written. The checks that finished are listed below.
+of memory, while other runs shared it. A third was stopped after 35 minutes
+to end the session, before drc, clocks, electrical, gatesim and mutants had
+reported; ir and the short in lvs come from a run of those checks alone on
+the same database, and gatesim and electrical from the first whole run. The
+checks that finished are listed below.
 
 =============== ====== ==================================================
 Check           Result Figure or cause
@@ -106,9 +109,12 @@ lvs             fail   one short from VDD to VSS, not yet located; no
 gatesim         fail   every bench run, from each random start, stops on
                        the assertion at line 140 of the partition's
                        stage two
-slack           fail   in the functional modes tclk passes the root mux,
-                       which synthesis built as an OA222 with a
-                       consensus term that case analysis cannot cut
+slack           fail   setup -1.6 ps at SS in func and bist (in_valid to
+                       u_link_rx.beat_data[84], one endpoint), hold
+                       -0.2 ps at FF in shift (one endpoint); 57 of 60
+                       items pass
+corners         pass
+power           pass
 electrical      fail   11 APB inputs reach logic with no buffer
 =============== ====== ==================================================
 
