@@ -11,7 +11,7 @@ CI_FLOW_GOAL ?= all
 CI_JOBS      := 4
 PENDING      := signoff/pending
 
-CI_STEPS     := bench flow early layout routes floorplan
+CI_STEPS     := bench flow early layout routes floorplan equiv
 
 .PHONY: ci ci-steps ci-clean ci-bumps $(foreach step,$(CI_STEPS),$(CI_LEVELS:%=ci-$(step)-%))
 
@@ -84,6 +84,13 @@ $(CI_LEVELS:%=ci-layout-%): ci-layout-%: ci-flow-%
 $(CI_LEVELS:%=ci-routes-%): ci-routes-%: ci-flow-%
 	$(call ci_step,ci/routes/$*,test -f build/$*/6_final.def && \
 	    signoff run signoff/$*.toml --only routing -j $(CI_THREADS) --out $(CI_OUT)/routes_$*)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# ----------------------------------------------------------------------------
+
+$(CI_LEVELS:%=ci-equiv-%): ci-equiv-%: ci-flow-%
+	$(call ci_step,ci/equiv/$*,$(MAKE) --no-print-directory THREADS=$(CI_THREADS) equiv-$*)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets, on the furthest layout of each level
