@@ -42,6 +42,7 @@ figures come from the project's own scripts under `scripts/`.
 | Coverage | 90 % lines and branches | 99.5 % / 99.7 % | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | partition 26 / 19; top 25 / 16 | sign-off mutants |
 | Equivalence of final netlists | proved | both levels proved | `make equiv-LEVEL` |
+| Flat timing across both levels | slack >= 0 | setup -2.2 ps at SS (func, bist); hold +8.7 ps | `scripts/flat_timing.tcl` on the final layouts |
 | Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh` |
 
 ## Closed and open
