@@ -10,3 +10,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilizati
 009_top_crosstalk_off,ntt_top,5_route,-98.9,-17418.0,7.0,0,219,7692.4,65027,0.8505,0.15,"crosstalk repair off at the top, one spine delay stage, north pins spread; DRC at the north pins remains"
 010_top_pin_shapes,ntt_top,5_route,-3.2,-18.4,5.2,0,0,7289.2,59116,0.8483,0.1955,"north pins turned along M5 and M7; partition views of run 008; routed clean, flat insertion 506-553 ps"
 011_supply_and_eco,ntt_part,5_route,0.1,0.0,8.7,0,0,6843.9,45678,0.5951,0.1343,port buffers; register files on supply crossings with wider M6; SLVT and scan output ECO
+012_top_fresh_build,ntt_top,4_cts,,,,120%,,,,,,"clean checkout with the partition views of run 011; global routing overflows in the middle of the spine"

@@ -65,6 +65,9 @@ Closed in this state of the design:
 
 Open, each listed in `signoff/pending` with its figure:
 
+- A fresh build of the top from a clean checkout overflows global routing in
+  the middle of the spine with the final partition views (run 012), so CI's
+  layout, route and equivalence steps of the top are listed as open.
 - The top's static drop (3.48 %) is over its 1.9 % share, because the spine's
   rails reach M7 through via stacks only. M5 and M6 straps in the spine are
   the next change.
