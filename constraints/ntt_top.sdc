@@ -153,11 +153,13 @@ if {$mode in {func bist}} {
     set_input_delay  {*}$clk_outside -min 0   $enable_inputs
 }
 
-# The flow times the shift paths against tclk beside the functional budgets
+# The flow times the shift paths against tclk beside the functional budgets.
+# test_mode and scan_en select and open the clocks ahead of every register, so
+# they take no reference pin, which would close a loop through the clock tree.
 if {$mode eq "flow"} {
     set tclk_outside [at_mean_arrival tclk]
-    set_input_delay  {*}$tclk_outside -max 3000 $enable_inputs
-    set_input_delay  {*}$tclk_outside -min 0    $enable_inputs
+    set_input_delay  -clock tclk -max 3000 $enable_inputs
+    set_input_delay  -clock tclk -min 0    $enable_inputs
     set_input_delay  {*}$tclk_outside -max 3000 -add_delay $scan_inputs
     set_input_delay  {*}$tclk_outside -min 0    -add_delay $scan_inputs
     set_output_delay {*}$tclk_outside -max 3000 -add_delay $test_outputs
