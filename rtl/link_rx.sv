@@ -53,10 +53,12 @@ module link_rx
     end
   end
 
+  // The beat is taken on every edge of the datapath clock, with no enable, so
+  // that in_valid fans out only to the control flops and the input budget
+  // holds at the slow corner. It is read only in the cycle after a valid beat
+  // (deal_beat implies beat_valid).
   always_ff @(posedge data_clk) begin
-    if (in_valid) begin
-      beat_data <= in_data;
-    end
+    beat_data <= in_data;
   end
 
   // ==========================================================================

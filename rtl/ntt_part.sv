@@ -403,10 +403,20 @@ module ntt_part (
     .twiddle_data (twiddle_data)
   );
 
-  // No macro is enabled while the partition reports idle. Judged only out of
-  // reset, since a random power-up state may hold both.
+  // No macro is enabled while the partition reports idle. Judged only once a
+  // reset has reached the partition and ended, since a random power-up state
+  // may hold both. reset_seen is for simulation: it drives nothing but the
+  // assertion, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n && sts_idle) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && reset_n && sts_idle) begin
       assert ({tile_enable, mid_enable, out_enable, twiddle_enable} == '0);
     end
   end

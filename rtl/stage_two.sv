@@ -135,8 +135,19 @@ module stage_two
     end
   end
 
+  // Judged only once a reset has reached the stage, since a random power-up
+  // state may break it before then. reset_seen drives nothing but the
+  // assertion, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && mid_write) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && mid_write) begin
       assert (!write_pending);
     end
   end
