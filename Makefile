@@ -52,9 +52,11 @@ SYNTH_LIBS        := $(SLOW_LIBS)
 
 # Views of the hardened blocks inside this level, made by their own flow
 BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYP_LIBS) $(BLOCK_FAST_LIBS)
+# The block's make gets none of this level's command-line settings, which
+# would otherwise override its own outline and stage settings.
 ifneq ($(HARD_BLOCKS),)
 $(BLOCK_VIEWS) &: FORCE
-	$(foreach block,$(HARD_BLOCKS),$(MAKE) --no-print-directory BLOCK=$(block) BUILD=build/$(block) views &&) true
+	$(foreach block,$(HARD_BLOCKS),MAKEFLAGS= $(MAKE) --no-print-directory BLOCK=$(block) BUILD=build/$(block) THREADS=$(THREADS) views &&) true
 endif
 
 # Constraints fall back to a scratch clock until the block's own file exists.

@@ -1,30 +1,30 @@
 # ============================================================================
 # ntt_top_bumps.toml - top supply feed points at the bumps
 # ============================================================================
-# Written by scripts/bump_sources.py for a 392.256 x 475.632 um die; run it again after
+# Written by scripts/bump_sources.py for a 403.056 x 475.632 um die; run it again after
 # a change of the outline. Each bump feeds the pair of M9 straps under it.
 
 [power]
 sources.VDD = [
-    ["M9",  45.128,  37.816], ["M9",  47.128,  37.816], ["M9",  95.128,  37.816], ["M9",  97.128,  37.816], ["M9", 145.128,  37.816], ["M9", 147.128,  37.816], ["M9", 195.128,  37.816], ["M9", 197.128,  37.816], ["M9", 245.128,  37.816], ["M9", 247.128,  37.816], ["M9", 295.128,  37.816], ["M9", 297.128,  37.816], ["M9", 345.128,  37.816], ["M9", 347.128,  37.816],
-    ["M9",  45.128,  87.816], ["M9",  47.128,  87.816], ["M9",  95.128,  87.816], ["M9",  97.128,  87.816], ["M9", 145.128,  87.816], ["M9", 147.128,  87.816], ["M9", 195.128,  87.816], ["M9", 197.128,  87.816], ["M9", 245.128,  87.816], ["M9", 247.128,  87.816], ["M9", 295.128,  87.816], ["M9", 297.128,  87.816], ["M9", 345.128,  87.816], ["M9", 347.128,  87.816],
-    ["M9",  45.128, 137.816], ["M9",  47.128, 137.816], ["M9",  95.128, 137.816], ["M9",  97.128, 137.816], ["M9", 145.128, 137.816], ["M9", 147.128, 137.816], ["M9", 195.128, 137.816], ["M9", 197.128, 137.816], ["M9", 245.128, 137.816], ["M9", 247.128, 137.816], ["M9", 295.128, 137.816], ["M9", 297.128, 137.816], ["M9", 345.128, 137.816], ["M9", 347.128, 137.816],
-    ["M9",  45.128, 187.816], ["M9",  47.128, 187.816], ["M9",  95.128, 187.816], ["M9",  97.128, 187.816], ["M9", 145.128, 187.816], ["M9", 147.128, 187.816], ["M9", 195.128, 187.816], ["M9", 197.128, 187.816], ["M9", 245.128, 187.816], ["M9", 247.128, 187.816], ["M9", 295.128, 187.816], ["M9", 297.128, 187.816], ["M9", 345.128, 187.816], ["M9", 347.128, 187.816],
-    ["M9",  45.128, 237.816], ["M9",  47.128, 237.816], ["M9",  95.128, 237.816], ["M9",  97.128, 237.816], ["M9", 145.128, 237.816], ["M9", 147.128, 237.816], ["M9", 195.128, 237.816], ["M9", 197.128, 237.816], ["M9", 245.128, 237.816], ["M9", 247.128, 237.816], ["M9", 295.128, 237.816], ["M9", 297.128, 237.816], ["M9", 345.128, 237.816], ["M9", 347.128, 237.816],
-    ["M9",  45.128, 287.816], ["M9",  47.128, 287.816], ["M9",  95.128, 287.816], ["M9",  97.128, 287.816], ["M9", 145.128, 287.816], ["M9", 147.128, 287.816], ["M9", 195.128, 287.816], ["M9", 197.128, 287.816], ["M9", 245.128, 287.816], ["M9", 247.128, 287.816], ["M9", 295.128, 287.816], ["M9", 297.128, 287.816], ["M9", 345.128, 287.816], ["M9", 347.128, 287.816],
-    ["M9",  45.128, 337.816], ["M9",  47.128, 337.816], ["M9",  95.128, 337.816], ["M9",  97.128, 337.816], ["M9", 145.128, 337.816], ["M9", 147.128, 337.816], ["M9", 195.128, 337.816], ["M9", 197.128, 337.816], ["M9", 245.128, 337.816], ["M9", 247.128, 337.816], ["M9", 295.128, 337.816], ["M9", 297.128, 337.816], ["M9", 345.128, 337.816], ["M9", 347.128, 337.816],
-    ["M9",  45.128, 387.816], ["M9",  47.128, 387.816], ["M9",  95.128, 387.816], ["M9",  97.128, 387.816], ["M9", 145.128, 387.816], ["M9", 147.128, 387.816], ["M9", 195.128, 387.816], ["M9", 197.128, 387.816], ["M9", 245.128, 387.816], ["M9", 247.128, 387.816], ["M9", 295.128, 387.816], ["M9", 297.128, 387.816], ["M9", 345.128, 387.816], ["M9", 347.128, 387.816],
-    ["M9",  45.128, 437.816], ["M9",  47.128, 437.816], ["M9",  95.128, 437.816], ["M9",  97.128, 437.816], ["M9", 145.128, 437.816], ["M9", 147.128, 437.816], ["M9", 195.128, 437.816], ["M9", 197.128, 437.816], ["M9", 245.128, 437.816], ["M9", 247.128, 437.816], ["M9", 295.128, 437.816], ["M9", 297.128, 437.816], ["M9", 345.128, 437.816], ["M9", 347.128, 437.816],
+    ["M9",   0.528,  37.816], ["M9",   2.528,  37.816], ["M9",  50.528,  37.816], ["M9",  52.528,  37.816], ["M9", 100.528,  37.816], ["M9", 102.528,  37.816], ["M9", 150.528,  37.816], ["M9", 152.528,  37.816], ["M9", 200.528,  37.816], ["M9", 202.528,  37.816], ["M9", 250.528,  37.816], ["M9", 252.528,  37.816], ["M9", 300.528,  37.816], ["M9", 302.528,  37.816], ["M9", 350.528,  37.816], ["M9", 352.528,  37.816], ["M9", 400.528,  37.816], ["M9", 402.528,  37.816],
+    ["M9",   0.528,  87.816], ["M9",   2.528,  87.816], ["M9",  50.528,  87.816], ["M9",  52.528,  87.816], ["M9", 100.528,  87.816], ["M9", 102.528,  87.816], ["M9", 150.528,  87.816], ["M9", 152.528,  87.816], ["M9", 200.528,  87.816], ["M9", 202.528,  87.816], ["M9", 250.528,  87.816], ["M9", 252.528,  87.816], ["M9", 300.528,  87.816], ["M9", 302.528,  87.816], ["M9", 350.528,  87.816], ["M9", 352.528,  87.816], ["M9", 400.528,  87.816], ["M9", 402.528,  87.816],
+    ["M9",   0.528, 137.816], ["M9",   2.528, 137.816], ["M9",  50.528, 137.816], ["M9",  52.528, 137.816], ["M9", 100.528, 137.816], ["M9", 102.528, 137.816], ["M9", 150.528, 137.816], ["M9", 152.528, 137.816], ["M9", 200.528, 137.816], ["M9", 202.528, 137.816], ["M9", 250.528, 137.816], ["M9", 252.528, 137.816], ["M9", 300.528, 137.816], ["M9", 302.528, 137.816], ["M9", 350.528, 137.816], ["M9", 352.528, 137.816], ["M9", 400.528, 137.816], ["M9", 402.528, 137.816],
+    ["M9",   0.528, 187.816], ["M9",   2.528, 187.816], ["M9",  50.528, 187.816], ["M9",  52.528, 187.816], ["M9", 100.528, 187.816], ["M9", 102.528, 187.816], ["M9", 150.528, 187.816], ["M9", 152.528, 187.816], ["M9", 200.528, 187.816], ["M9", 202.528, 187.816], ["M9", 250.528, 187.816], ["M9", 252.528, 187.816], ["M9", 300.528, 187.816], ["M9", 302.528, 187.816], ["M9", 350.528, 187.816], ["M9", 352.528, 187.816], ["M9", 400.528, 187.816], ["M9", 402.528, 187.816],
+    ["M9",   0.528, 237.816], ["M9",   2.528, 237.816], ["M9",  50.528, 237.816], ["M9",  52.528, 237.816], ["M9", 100.528, 237.816], ["M9", 102.528, 237.816], ["M9", 150.528, 237.816], ["M9", 152.528, 237.816], ["M9", 200.528, 237.816], ["M9", 202.528, 237.816], ["M9", 250.528, 237.816], ["M9", 252.528, 237.816], ["M9", 300.528, 237.816], ["M9", 302.528, 237.816], ["M9", 350.528, 237.816], ["M9", 352.528, 237.816], ["M9", 400.528, 237.816], ["M9", 402.528, 237.816],
+    ["M9",   0.528, 287.816], ["M9",   2.528, 287.816], ["M9",  50.528, 287.816], ["M9",  52.528, 287.816], ["M9", 100.528, 287.816], ["M9", 102.528, 287.816], ["M9", 150.528, 287.816], ["M9", 152.528, 287.816], ["M9", 200.528, 287.816], ["M9", 202.528, 287.816], ["M9", 250.528, 287.816], ["M9", 252.528, 287.816], ["M9", 300.528, 287.816], ["M9", 302.528, 287.816], ["M9", 350.528, 287.816], ["M9", 352.528, 287.816], ["M9", 400.528, 287.816], ["M9", 402.528, 287.816],
+    ["M9",   0.528, 337.816], ["M9",   2.528, 337.816], ["M9",  50.528, 337.816], ["M9",  52.528, 337.816], ["M9", 100.528, 337.816], ["M9", 102.528, 337.816], ["M9", 150.528, 337.816], ["M9", 152.528, 337.816], ["M9", 200.528, 337.816], ["M9", 202.528, 337.816], ["M9", 250.528, 337.816], ["M9", 252.528, 337.816], ["M9", 300.528, 337.816], ["M9", 302.528, 337.816], ["M9", 350.528, 337.816], ["M9", 352.528, 337.816], ["M9", 400.528, 337.816], ["M9", 402.528, 337.816],
+    ["M9",   0.528, 387.816], ["M9",   2.528, 387.816], ["M9",  50.528, 387.816], ["M9",  52.528, 387.816], ["M9", 100.528, 387.816], ["M9", 102.528, 387.816], ["M9", 150.528, 387.816], ["M9", 152.528, 387.816], ["M9", 200.528, 387.816], ["M9", 202.528, 387.816], ["M9", 250.528, 387.816], ["M9", 252.528, 387.816], ["M9", 300.528, 387.816], ["M9", 302.528, 387.816], ["M9", 350.528, 387.816], ["M9", 352.528, 387.816], ["M9", 400.528, 387.816], ["M9", 402.528, 387.816],
+    ["M9",   0.528, 437.816], ["M9",   2.528, 437.816], ["M9",  50.528, 437.816], ["M9",  52.528, 437.816], ["M9", 100.528, 437.816], ["M9", 102.528, 437.816], ["M9", 150.528, 437.816], ["M9", 152.528, 437.816], ["M9", 200.528, 437.816], ["M9", 202.528, 437.816], ["M9", 250.528, 437.816], ["M9", 252.528, 437.816], ["M9", 300.528, 437.816], ["M9", 302.528, 437.816], ["M9", 350.528, 437.816], ["M9", 352.528, 437.816], ["M9", 400.528, 437.816], ["M9", 402.528, 437.816],
 ]
 sources.VSS = [
-    ["M9",  20.128,  12.816], ["M9",  22.128,  12.816], ["M9",  70.128,  12.816], ["M9",  72.128,  12.816], ["M9", 120.128,  12.816], ["M9", 122.128,  12.816], ["M9", 170.128,  12.816], ["M9", 172.128,  12.816], ["M9", 220.128,  12.816], ["M9", 222.128,  12.816], ["M9", 270.128,  12.816], ["M9", 272.128,  12.816], ["M9", 320.128,  12.816], ["M9", 322.128,  12.816], ["M9", 370.128,  12.816], ["M9", 372.128,  12.816],
-    ["M9",  20.128,  62.816], ["M9",  22.128,  62.816], ["M9",  70.128,  62.816], ["M9",  72.128,  62.816], ["M9", 120.128,  62.816], ["M9", 122.128,  62.816], ["M9", 170.128,  62.816], ["M9", 172.128,  62.816], ["M9", 220.128,  62.816], ["M9", 222.128,  62.816], ["M9", 270.128,  62.816], ["M9", 272.128,  62.816], ["M9", 320.128,  62.816], ["M9", 322.128,  62.816], ["M9", 370.128,  62.816], ["M9", 372.128,  62.816],
-    ["M9",  20.128, 112.816], ["M9",  22.128, 112.816], ["M9",  70.128, 112.816], ["M9",  72.128, 112.816], ["M9", 120.128, 112.816], ["M9", 122.128, 112.816], ["M9", 170.128, 112.816], ["M9", 172.128, 112.816], ["M9", 220.128, 112.816], ["M9", 222.128, 112.816], ["M9", 270.128, 112.816], ["M9", 272.128, 112.816], ["M9", 320.128, 112.816], ["M9", 322.128, 112.816], ["M9", 370.128, 112.816], ["M9", 372.128, 112.816],
-    ["M9",  20.128, 162.816], ["M9",  22.128, 162.816], ["M9",  70.128, 162.816], ["M9",  72.128, 162.816], ["M9", 120.128, 162.816], ["M9", 122.128, 162.816], ["M9", 170.128, 162.816], ["M9", 172.128, 162.816], ["M9", 220.128, 162.816], ["M9", 222.128, 162.816], ["M9", 270.128, 162.816], ["M9", 272.128, 162.816], ["M9", 320.128, 162.816], ["M9", 322.128, 162.816], ["M9", 370.128, 162.816], ["M9", 372.128, 162.816],
-    ["M9",  20.128, 212.816], ["M9",  22.128, 212.816], ["M9",  70.128, 212.816], ["M9",  72.128, 212.816], ["M9", 120.128, 212.816], ["M9", 122.128, 212.816], ["M9", 170.128, 212.816], ["M9", 172.128, 212.816], ["M9", 220.128, 212.816], ["M9", 222.128, 212.816], ["M9", 270.128, 212.816], ["M9", 272.128, 212.816], ["M9", 320.128, 212.816], ["M9", 322.128, 212.816], ["M9", 370.128, 212.816], ["M9", 372.128, 212.816],
-    ["M9",  20.128, 262.816], ["M9",  22.128, 262.816], ["M9",  70.128, 262.816], ["M9",  72.128, 262.816], ["M9", 120.128, 262.816], ["M9", 122.128, 262.816], ["M9", 170.128, 262.816], ["M9", 172.128, 262.816], ["M9", 220.128, 262.816], ["M9", 222.128, 262.816], ["M9", 270.128, 262.816], ["M9", 272.128, 262.816], ["M9", 320.128, 262.816], ["M9", 322.128, 262.816], ["M9", 370.128, 262.816], ["M9", 372.128, 262.816],
-    ["M9",  20.128, 312.816], ["M9",  22.128, 312.816], ["M9",  70.128, 312.816], ["M9",  72.128, 312.816], ["M9", 120.128, 312.816], ["M9", 122.128, 312.816], ["M9", 170.128, 312.816], ["M9", 172.128, 312.816], ["M9", 220.128, 312.816], ["M9", 222.128, 312.816], ["M9", 270.128, 312.816], ["M9", 272.128, 312.816], ["M9", 320.128, 312.816], ["M9", 322.128, 312.816], ["M9", 370.128, 312.816], ["M9", 372.128, 312.816],
-    ["M9",  20.128, 362.816], ["M9",  22.128, 362.816], ["M9",  70.128, 362.816], ["M9",  72.128, 362.816], ["M9", 120.128, 362.816], ["M9", 122.128, 362.816], ["M9", 170.128, 362.816], ["M9", 172.128, 362.816], ["M9", 220.128, 362.816], ["M9", 222.128, 362.816], ["M9", 270.128, 362.816], ["M9", 272.128, 362.816], ["M9", 320.128, 362.816], ["M9", 322.128, 362.816], ["M9", 370.128, 362.816], ["M9", 372.128, 362.816],
-    ["M9",  20.128, 412.816], ["M9",  22.128, 412.816], ["M9",  70.128, 412.816], ["M9",  72.128, 412.816], ["M9", 120.128, 412.816], ["M9", 122.128, 412.816], ["M9", 170.128, 412.816], ["M9", 172.128, 412.816], ["M9", 220.128, 412.816], ["M9", 222.128, 412.816], ["M9", 270.128, 412.816], ["M9", 272.128, 412.816], ["M9", 320.128, 412.816], ["M9", 322.128, 412.816], ["M9", 370.128, 412.816], ["M9", 372.128, 412.816],
-    ["M9",  20.128, 462.816], ["M9",  22.128, 462.816], ["M9",  70.128, 462.816], ["M9",  72.128, 462.816], ["M9", 120.128, 462.816], ["M9", 122.128, 462.816], ["M9", 170.128, 462.816], ["M9", 172.128, 462.816], ["M9", 220.128, 462.816], ["M9", 222.128, 462.816], ["M9", 270.128, 462.816], ["M9", 272.128, 462.816], ["M9", 320.128, 462.816], ["M9", 322.128, 462.816], ["M9", 370.128, 462.816], ["M9", 372.128, 462.816],
+    ["M9",  25.528,  12.816], ["M9",  27.528,  12.816], ["M9",  75.528,  12.816], ["M9",  77.528,  12.816], ["M9", 125.528,  12.816], ["M9", 127.528,  12.816], ["M9", 175.528,  12.816], ["M9", 177.528,  12.816], ["M9", 225.528,  12.816], ["M9", 227.528,  12.816], ["M9", 275.528,  12.816], ["M9", 277.528,  12.816], ["M9", 325.528,  12.816], ["M9", 327.528,  12.816], ["M9", 375.528,  12.816], ["M9", 377.528,  12.816],
+    ["M9",  25.528,  62.816], ["M9",  27.528,  62.816], ["M9",  75.528,  62.816], ["M9",  77.528,  62.816], ["M9", 125.528,  62.816], ["M9", 127.528,  62.816], ["M9", 175.528,  62.816], ["M9", 177.528,  62.816], ["M9", 225.528,  62.816], ["M9", 227.528,  62.816], ["M9", 275.528,  62.816], ["M9", 277.528,  62.816], ["M9", 325.528,  62.816], ["M9", 327.528,  62.816], ["M9", 375.528,  62.816], ["M9", 377.528,  62.816],
+    ["M9",  25.528, 112.816], ["M9",  27.528, 112.816], ["M9",  75.528, 112.816], ["M9",  77.528, 112.816], ["M9", 125.528, 112.816], ["M9", 127.528, 112.816], ["M9", 175.528, 112.816], ["M9", 177.528, 112.816], ["M9", 225.528, 112.816], ["M9", 227.528, 112.816], ["M9", 275.528, 112.816], ["M9", 277.528, 112.816], ["M9", 325.528, 112.816], ["M9", 327.528, 112.816], ["M9", 375.528, 112.816], ["M9", 377.528, 112.816],
+    ["M9",  25.528, 162.816], ["M9",  27.528, 162.816], ["M9",  75.528, 162.816], ["M9",  77.528, 162.816], ["M9", 125.528, 162.816], ["M9", 127.528, 162.816], ["M9", 175.528, 162.816], ["M9", 177.528, 162.816], ["M9", 225.528, 162.816], ["M9", 227.528, 162.816], ["M9", 275.528, 162.816], ["M9", 277.528, 162.816], ["M9", 325.528, 162.816], ["M9", 327.528, 162.816], ["M9", 375.528, 162.816], ["M9", 377.528, 162.816],
+    ["M9",  25.528, 212.816], ["M9",  27.528, 212.816], ["M9",  75.528, 212.816], ["M9",  77.528, 212.816], ["M9", 125.528, 212.816], ["M9", 127.528, 212.816], ["M9", 175.528, 212.816], ["M9", 177.528, 212.816], ["M9", 225.528, 212.816], ["M9", 227.528, 212.816], ["M9", 275.528, 212.816], ["M9", 277.528, 212.816], ["M9", 325.528, 212.816], ["M9", 327.528, 212.816], ["M9", 375.528, 212.816], ["M9", 377.528, 212.816],
+    ["M9",  25.528, 262.816], ["M9",  27.528, 262.816], ["M9",  75.528, 262.816], ["M9",  77.528, 262.816], ["M9", 125.528, 262.816], ["M9", 127.528, 262.816], ["M9", 175.528, 262.816], ["M9", 177.528, 262.816], ["M9", 225.528, 262.816], ["M9", 227.528, 262.816], ["M9", 275.528, 262.816], ["M9", 277.528, 262.816], ["M9", 325.528, 262.816], ["M9", 327.528, 262.816], ["M9", 375.528, 262.816], ["M9", 377.528, 262.816],
+    ["M9",  25.528, 312.816], ["M9",  27.528, 312.816], ["M9",  75.528, 312.816], ["M9",  77.528, 312.816], ["M9", 125.528, 312.816], ["M9", 127.528, 312.816], ["M9", 175.528, 312.816], ["M9", 177.528, 312.816], ["M9", 225.528, 312.816], ["M9", 227.528, 312.816], ["M9", 275.528, 312.816], ["M9", 277.528, 312.816], ["M9", 325.528, 312.816], ["M9", 327.528, 312.816], ["M9", 375.528, 312.816], ["M9", 377.528, 312.816],
+    ["M9",  25.528, 362.816], ["M9",  27.528, 362.816], ["M9",  75.528, 362.816], ["M9",  77.528, 362.816], ["M9", 125.528, 362.816], ["M9", 127.528, 362.816], ["M9", 175.528, 362.816], ["M9", 177.528, 362.816], ["M9", 225.528, 362.816], ["M9", 227.528, 362.816], ["M9", 275.528, 362.816], ["M9", 277.528, 362.816], ["M9", 325.528, 362.816], ["M9", 327.528, 362.816], ["M9", 375.528, 362.816], ["M9", 377.528, 362.816],
+    ["M9",  25.528, 412.816], ["M9",  27.528, 412.816], ["M9",  75.528, 412.816], ["M9",  77.528, 412.816], ["M9", 125.528, 412.816], ["M9", 127.528, 412.816], ["M9", 175.528, 412.816], ["M9", 177.528, 412.816], ["M9", 225.528, 412.816], ["M9", 227.528, 412.816], ["M9", 275.528, 412.816], ["M9", 277.528, 412.816], ["M9", 325.528, 412.816], ["M9", 327.528, 412.816], ["M9", 375.528, 412.816], ["M9", 377.528, 412.816],
+    ["M9",  25.528, 462.816], ["M9",  27.528, 462.816], ["M9",  75.528, 462.816], ["M9",  77.528, 462.816], ["M9", 125.528, 462.816], ["M9", 127.528, 462.816], ["M9", 175.528, 462.816], ["M9", 177.528, 462.816], ["M9", 225.528, 462.816], ["M9", 227.528, 462.816], ["M9", 275.528, 462.816], ["M9", 277.528, 462.816], ["M9", 325.528, 462.816], ["M9", 327.528, 462.816], ["M9", 375.528, 462.816], ["M9", 377.528, 462.816],
 ]

@@ -17,9 +17,9 @@ if {[llength $partitions] != 6} {
 }
 lassign [macro_size [lindex $partitions 0]] part_width part_height
 
-# The spine width makes the column pitch a whole number of the partitions'
-# M7 crossing pitch (10.8 um), so one strap pattern serves both columns.
-set spine_width   39.744
+# The column pitch is a whole number of the partitions' M7 crossing pitch
+# (10.8 um), so one strap pattern serves both columns.
+set spine_width   $::env(SPINE_WIDTH)
 set channel       12.0
 set east_column   [expr {$part_width + $spine_width}]
 

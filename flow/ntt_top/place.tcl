@@ -15,3 +15,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend scan_ends "scan_out\[$chain\]"
 }
 set scan_latch ""
+
+set routability $::env(PLACE_ROUTABILITY)
+
+# A buffer at every input, so that no port drives spine logic directly
+set port_buffers 1

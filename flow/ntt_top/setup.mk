@@ -24,10 +24,13 @@ SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export CORE_WIDTH    := 392.256
+# The column pitch is a whole number of the partitions' M7 crossing pitch
+# (10.8 um), which leaves the die on whole sites but not on whole M7 tracks.
+export SPINE_WIDTH   := 50.544
+export CORE_WIDTH    := 403.056
 export CORE_HEIGHT   := 475.632
-# Whole sites and M7 tracks across, M4 tracks up
-export CORE_STEP     := 1.728 0.048
+# Whole sites across, M4 tracks up
+export CORE_STEP     := 0.216 0.048
 export SIGNAL_LAYERS := M2-M7
 export CLOCK_LAYERS  := M4-M7
 export PIN_LAYERS    := M4 M6
@@ -38,13 +41,14 @@ FLOORPLAN_SCRIPTS  := flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/macros
                       flow/lib/pins.tcl flow/lib/taps.tcl flow/lib/scan.tcl flow/lib/power.tcl \
                       $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/straps.tcl $(BLOCK_DIR)/pins.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_STEP) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) \
-                      $(PIN_LAYERS) $(TAP_DISTANCE) $(SCAN_CHAINS)
+                      $(PIN_LAYERS) $(TAP_DISTANCE) $(SCAN_CHAINS) $(SPINE_WIDTH)
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY := 0.60
+export PLACE_DENSITY     := 0.60
+export PLACE_ROUTABILITY := 0
 
 # The buses into the partitions and over them would take about 10,000
 # buffers for crosstalk alone, which overfills the spine.
@@ -52,7 +56,7 @@ export CROSSTALK_REPAIR := 0
 
 PLACE_SCRIPTS  := flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl \
                   $(BLOCK_DIR)/place.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
-PLACE_SETTINGS := $(PLACE_DENSITY) $(CROSSTALK_REPAIR)
+PLACE_SETTINGS := $(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(CROSSTALK_REPAIR)
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
