@@ -111,6 +111,7 @@ $(BUILD)/$(1).key: $(BUILD)/$(2) FORCE
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).key
 	$$(LAYOUT) -log $(BUILD)/logs/$(1).log flow/lib/$(3).tcl
+	$$(foreach round,$$($(1)_ROUNDS),ECO_ROUND=$$(round) $$(LAYOUT) -log $(BUILD)/logs/$(1)_$$(round).log $$($(1)_ROUND_SCRIPT) &&) true
 endef
 
 $(eval $(call layout_stage,2_floorplan,1_synth.v,floorplan,$(FLOORPLAN_SCRIPTS),$(FLOORPLAN_SETTINGS)))

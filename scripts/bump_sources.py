@@ -8,6 +8,7 @@ import re
 import sys
 
 PITCH = 50.0
+PAD = 16.0
 STRAP_CENTRES = (-1.0, 1.0)
 LAYER = "M9"
 
@@ -22,10 +23,12 @@ def outline(setup):
 
 
 def lattice(length, first):
+    """Lattice points whose whole pad lies on the die."""
     points = []
     position = first
-    while position < length:
-        points.append(position)
+    while position + PAD / 2 <= length:
+        if position >= PAD / 2:
+            points.append(position)
         position += PITCH
     return points
 

@@ -6,15 +6,15 @@
 
 [power]
 sources.VDD = [
-    ["M9",   0.528,  37.816], ["M9",   2.528,  37.816], ["M9",  50.528,  37.816], ["M9",  52.528,  37.816], ["M9", 100.528,  37.816], ["M9", 102.528,  37.816], ["M9", 150.528,  37.816], ["M9", 152.528,  37.816], ["M9", 200.528,  37.816], ["M9", 202.528,  37.816], ["M9", 250.528,  37.816], ["M9", 252.528,  37.816], ["M9", 300.528,  37.816], ["M9", 302.528,  37.816], ["M9", 350.528,  37.816], ["M9", 352.528,  37.816], ["M9", 400.528,  37.816], ["M9", 402.528,  37.816],
-    ["M9",   0.528,  87.816], ["M9",   2.528,  87.816], ["M9",  50.528,  87.816], ["M9",  52.528,  87.816], ["M9", 100.528,  87.816], ["M9", 102.528,  87.816], ["M9", 150.528,  87.816], ["M9", 152.528,  87.816], ["M9", 200.528,  87.816], ["M9", 202.528,  87.816], ["M9", 250.528,  87.816], ["M9", 252.528,  87.816], ["M9", 300.528,  87.816], ["M9", 302.528,  87.816], ["M9", 350.528,  87.816], ["M9", 352.528,  87.816], ["M9", 400.528,  87.816], ["M9", 402.528,  87.816],
-    ["M9",   0.528, 137.816], ["M9",   2.528, 137.816], ["M9",  50.528, 137.816], ["M9",  52.528, 137.816], ["M9", 100.528, 137.816], ["M9", 102.528, 137.816], ["M9", 150.528, 137.816], ["M9", 152.528, 137.816], ["M9", 200.528, 137.816], ["M9", 202.528, 137.816], ["M9", 250.528, 137.816], ["M9", 252.528, 137.816], ["M9", 300.528, 137.816], ["M9", 302.528, 137.816], ["M9", 350.528, 137.816], ["M9", 352.528, 137.816], ["M9", 400.528, 137.816], ["M9", 402.528, 137.816],
-    ["M9",   0.528, 187.816], ["M9",   2.528, 187.816], ["M9",  50.528, 187.816], ["M9",  52.528, 187.816], ["M9", 100.528, 187.816], ["M9", 102.528, 187.816], ["M9", 150.528, 187.816], ["M9", 152.528, 187.816], ["M9", 200.528, 187.816], ["M9", 202.528, 187.816], ["M9", 250.528, 187.816], ["M9", 252.528, 187.816], ["M9", 300.528, 187.816], ["M9", 302.528, 187.816], ["M9", 350.528, 187.816], ["M9", 352.528, 187.816], ["M9", 400.528, 187.816], ["M9", 402.528, 187.816],
-    ["M9",   0.528, 237.816], ["M9",   2.528, 237.816], ["M9",  50.528, 237.816], ["M9",  52.528, 237.816], ["M9", 100.528, 237.816], ["M9", 102.528, 237.816], ["M9", 150.528, 237.816], ["M9", 152.528, 237.816], ["M9", 200.528, 237.816], ["M9", 202.528, 237.816], ["M9", 250.528, 237.816], ["M9", 252.528, 237.816], ["M9", 300.528, 237.816], ["M9", 302.528, 237.816], ["M9", 350.528, 237.816], ["M9", 352.528, 237.816], ["M9", 400.528, 237.816], ["M9", 402.528, 237.816],
-    ["M9",   0.528, 287.816], ["M9",   2.528, 287.816], ["M9",  50.528, 287.816], ["M9",  52.528, 287.816], ["M9", 100.528, 287.816], ["M9", 102.528, 287.816], ["M9", 150.528, 287.816], ["M9", 152.528, 287.816], ["M9", 200.528, 287.816], ["M9", 202.528, 287.816], ["M9", 250.528, 287.816], ["M9", 252.528, 287.816], ["M9", 300.528, 287.816], ["M9", 302.528, 287.816], ["M9", 350.528, 287.816], ["M9", 352.528, 287.816], ["M9", 400.528, 287.816], ["M9", 402.528, 287.816],
-    ["M9",   0.528, 337.816], ["M9",   2.528, 337.816], ["M9",  50.528, 337.816], ["M9",  52.528, 337.816], ["M9", 100.528, 337.816], ["M9", 102.528, 337.816], ["M9", 150.528, 337.816], ["M9", 152.528, 337.816], ["M9", 200.528, 337.816], ["M9", 202.528, 337.816], ["M9", 250.528, 337.816], ["M9", 252.528, 337.816], ["M9", 300.528, 337.816], ["M9", 302.528, 337.816], ["M9", 350.528, 337.816], ["M9", 352.528, 337.816], ["M9", 400.528, 337.816], ["M9", 402.528, 337.816],
-    ["M9",   0.528, 387.816], ["M9",   2.528, 387.816], ["M9",  50.528, 387.816], ["M9",  52.528, 387.816], ["M9", 100.528, 387.816], ["M9", 102.528, 387.816], ["M9", 150.528, 387.816], ["M9", 152.528, 387.816], ["M9", 200.528, 387.816], ["M9", 202.528, 387.816], ["M9", 250.528, 387.816], ["M9", 252.528, 387.816], ["M9", 300.528, 387.816], ["M9", 302.528, 387.816], ["M9", 350.528, 387.816], ["M9", 352.528, 387.816], ["M9", 400.528, 387.816], ["M9", 402.528, 387.816],
-    ["M9",   0.528, 437.816], ["M9",   2.528, 437.816], ["M9",  50.528, 437.816], ["M9",  52.528, 437.816], ["M9", 100.528, 437.816], ["M9", 102.528, 437.816], ["M9", 150.528, 437.816], ["M9", 152.528, 437.816], ["M9", 200.528, 437.816], ["M9", 202.528, 437.816], ["M9", 250.528, 437.816], ["M9", 252.528, 437.816], ["M9", 300.528, 437.816], ["M9", 302.528, 437.816], ["M9", 350.528, 437.816], ["M9", 352.528, 437.816], ["M9", 400.528, 437.816], ["M9", 402.528, 437.816],
+    ["M9",  50.528,  37.816], ["M9",  52.528,  37.816], ["M9", 100.528,  37.816], ["M9", 102.528,  37.816], ["M9", 150.528,  37.816], ["M9", 152.528,  37.816], ["M9", 200.528,  37.816], ["M9", 202.528,  37.816], ["M9", 250.528,  37.816], ["M9", 252.528,  37.816], ["M9", 300.528,  37.816], ["M9", 302.528,  37.816], ["M9", 350.528,  37.816], ["M9", 352.528,  37.816],
+    ["M9",  50.528,  87.816], ["M9",  52.528,  87.816], ["M9", 100.528,  87.816], ["M9", 102.528,  87.816], ["M9", 150.528,  87.816], ["M9", 152.528,  87.816], ["M9", 200.528,  87.816], ["M9", 202.528,  87.816], ["M9", 250.528,  87.816], ["M9", 252.528,  87.816], ["M9", 300.528,  87.816], ["M9", 302.528,  87.816], ["M9", 350.528,  87.816], ["M9", 352.528,  87.816],
+    ["M9",  50.528, 137.816], ["M9",  52.528, 137.816], ["M9", 100.528, 137.816], ["M9", 102.528, 137.816], ["M9", 150.528, 137.816], ["M9", 152.528, 137.816], ["M9", 200.528, 137.816], ["M9", 202.528, 137.816], ["M9", 250.528, 137.816], ["M9", 252.528, 137.816], ["M9", 300.528, 137.816], ["M9", 302.528, 137.816], ["M9", 350.528, 137.816], ["M9", 352.528, 137.816],
+    ["M9",  50.528, 187.816], ["M9",  52.528, 187.816], ["M9", 100.528, 187.816], ["M9", 102.528, 187.816], ["M9", 150.528, 187.816], ["M9", 152.528, 187.816], ["M9", 200.528, 187.816], ["M9", 202.528, 187.816], ["M9", 250.528, 187.816], ["M9", 252.528, 187.816], ["M9", 300.528, 187.816], ["M9", 302.528, 187.816], ["M9", 350.528, 187.816], ["M9", 352.528, 187.816],
+    ["M9",  50.528, 237.816], ["M9",  52.528, 237.816], ["M9", 100.528, 237.816], ["M9", 102.528, 237.816], ["M9", 150.528, 237.816], ["M9", 152.528, 237.816], ["M9", 200.528, 237.816], ["M9", 202.528, 237.816], ["M9", 250.528, 237.816], ["M9", 252.528, 237.816], ["M9", 300.528, 237.816], ["M9", 302.528, 237.816], ["M9", 350.528, 237.816], ["M9", 352.528, 237.816],
+    ["M9",  50.528, 287.816], ["M9",  52.528, 287.816], ["M9", 100.528, 287.816], ["M9", 102.528, 287.816], ["M9", 150.528, 287.816], ["M9", 152.528, 287.816], ["M9", 200.528, 287.816], ["M9", 202.528, 287.816], ["M9", 250.528, 287.816], ["M9", 252.528, 287.816], ["M9", 300.528, 287.816], ["M9", 302.528, 287.816], ["M9", 350.528, 287.816], ["M9", 352.528, 287.816],
+    ["M9",  50.528, 337.816], ["M9",  52.528, 337.816], ["M9", 100.528, 337.816], ["M9", 102.528, 337.816], ["M9", 150.528, 337.816], ["M9", 152.528, 337.816], ["M9", 200.528, 337.816], ["M9", 202.528, 337.816], ["M9", 250.528, 337.816], ["M9", 252.528, 337.816], ["M9", 300.528, 337.816], ["M9", 302.528, 337.816], ["M9", 350.528, 337.816], ["M9", 352.528, 337.816],
+    ["M9",  50.528, 387.816], ["M9",  52.528, 387.816], ["M9", 100.528, 387.816], ["M9", 102.528, 387.816], ["M9", 150.528, 387.816], ["M9", 152.528, 387.816], ["M9", 200.528, 387.816], ["M9", 202.528, 387.816], ["M9", 250.528, 387.816], ["M9", 252.528, 387.816], ["M9", 300.528, 387.816], ["M9", 302.528, 387.816], ["M9", 350.528, 387.816], ["M9", 352.528, 387.816],
+    ["M9",  50.528, 437.816], ["M9",  52.528, 437.816], ["M9", 100.528, 437.816], ["M9", 102.528, 437.816], ["M9", 150.528, 437.816], ["M9", 152.528, 437.816], ["M9", 200.528, 437.816], ["M9", 202.528, 437.816], ["M9", 250.528, 437.816], ["M9", 252.528, 437.816], ["M9", 300.528, 437.816], ["M9", 302.528, 437.816], ["M9", 350.528, 437.816], ["M9", 352.528, 437.816],
 ]
 sources.VSS = [
     ["M9",  25.528,  12.816], ["M9",  27.528,  12.816], ["M9",  75.528,  12.816], ["M9",  77.528,  12.816], ["M9", 125.528,  12.816], ["M9", 127.528,  12.816], ["M9", 175.528,  12.816], ["M9", 177.528,  12.816], ["M9", 225.528,  12.816], ["M9", 227.528,  12.816], ["M9", 275.528,  12.816], ["M9", 277.528,  12.816], ["M9", 325.528,  12.816], ["M9", 327.528,  12.816], ["M9", 375.528,  12.816], ["M9", 377.528,  12.816],

@@ -65,8 +65,14 @@ PLACE_SETTINGS := $(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(CROSSTALK_REPAIR)
 CTS_SCRIPTS    := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/clock_tree.tcl \
                   $(wildcard $(FLOW_HOOKS)/*.tcl)
 CTS_SETTINGS   := $(CROSSTALK_REPAIR)
-ROUTE_SCRIPTS  := flow/lib/common.tcl flow/lib/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
-ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CROSSTALK_REPAIR)
+ROUTE_SCRIPTS  := flow/lib/common.tcl flow/lib/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/route_eco.tcl \
+                  $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# Repair rounds on the routed top in sign-off's modes, each in a session of
+# its own after the routing session
+5_route_ROUNDS       := func shift
+5_route_ROUND_SCRIPT := $(BLOCK_DIR)/route_eco.tcl
+ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CROSSTALK_REPAIR) $(5_route_ROUNDS)
 
 # ----------------------------------------------------------------------------
 # Views

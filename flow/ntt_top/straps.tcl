@@ -4,6 +4,7 @@
 
 set block [ord::get_db_block]
 set shift [ord::microns_to_dbu $strap_shift]
+set die   [$block getDieArea]
 
 proc covers {rects box} {
     foreach rect $rects {
@@ -33,12 +34,16 @@ foreach net_name {VDD VSS} {
             }
         }
 
-        # M8 runs east-west, so its copy moves north; M9 moves east.
+        # M8 runs east-west, so its copy moves north; M9 moves east. A copy
+        # that would cross the die edge is cut back to it.
         foreach box $straps {
             set layer [$box getTechLayer]
             lassign [expr {[$layer getName] eq "M8" ? [list 0 $shift] : [list $shift 0]}] dx dy
             set copy [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                [expr {min([$box xMax] + $dx, [$die xMax])}] [expr {min([$box yMax] + $dy, [$die yMax])}]]
+            if {[lindex $copy 2] - [lindex $copy 0] < [$box getDX] / 2 || [lindex $copy 3] - [lindex $copy 1] < [$box getDY] / 2} {
+                continue
+            }
             odb::dbSBox_create $swire $layer {*}$copy STRIPE
             dict lappend metal [$layer getName] $copy
         }
