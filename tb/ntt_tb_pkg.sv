@@ -25,6 +25,21 @@ package ntt_tb_pkg;
   // Bench outputs driven from tasks change this long after a clock edge
   localparam real         DRIVE_NS     = 0.1;
 
+  // Macros of the partitions. March C- makes five reads and five writes of
+  // every word.
+  localparam int          PARTITIONS   = 6;
+  localparam int          PART_MACROS  = 10;
+  localparam int          MARCH_READS  = 5;
+  localparam int          MARCH_WRITES = 5;
+
+  // A partition's clock must stop within CLOCK_STOP cycles of the output
+  // beat that ends its work. Its gate holds 4 cycles after the last egress
+  // request, which is 5 cycles ahead of that beat, so the bound leaves a few
+  // cycles for the gate's enable path. After a clk reset the engine is out
+  // of reset and idle from cycle LINK_START.
+  localparam int          CLOCK_STOP   = 8;
+  localparam int          RESET_SETTLE = LINK_START;
+
   typedef logic [63:0] element_t;
   typedef logic [BEAT_BITS-1:0] beat_t;
 
@@ -252,6 +267,62 @@ package ntt_tb_pkg;
       beat_t value;
       for (int word = 0; word < BEAT_BITS / 32; word++) value[32*word +: 32] = $urandom;
       return value;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Macro pin log
+  // ==========================================================================
+  // Each macro model carries a bound probe, which enters the macro here at
+  // time 0 and then logs its enable level, clock edges and accesses.
+  class macros;
+
+    static string           name [$];
+    static int unsigned     partition [$];
+    static int unsigned     words [$];
+    static logic            enabled [$];
+    static longint unsigned edges [$];
+    static longint unsigned reads [$];
+    static longint unsigned writes [$];
+
+    // The partition is the digit after u_part in the instance path, which
+    // RTL, flattened and netlist hierarchies all keep.
+    static function int unsigned add(input string probe_path, input int unsigned depth, input logic level);
+      string       path;
+      int unsigned part;
+      byte         digit;
+
+      path = probe_path;
+      for (int i = probe_path.len() - 1; i > 0; i--) begin
+        if (probe_path[i] == ".") begin
+          path = probe_path.substr(0, i - 1);
+          break;
+        end
+      end
+
+      part = PARTITIONS;
+      for (int i = 0; i + 6 < path.len(); i++) begin
+        digit = path[i + 6];
+        if (path.substr(i, i + 5) == "u_part" && digit >= "0" && digit < "0" + PARTITIONS) part = digit - "0";
+      end
+      if (part == PARTITIONS) report::fail($sformatf("macro %s is in no partition", path));
+
+      name.push_back(path);
+      partition.push_back(part);
+      words.push_back(depth);
+      enabled.push_back(level);
+      edges.push_back(0);
+      reads.push_back(0);
+      writes.push_back(0);
+      return name.size() - 1;
+    endfunction
+
+    static function void clear_accesses();
+      foreach (name[m]) begin
+        reads[m]  = 0;
+        writes[m] = 0;
+      end
     endfunction
 
   endclass
