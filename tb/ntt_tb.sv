@@ -302,6 +302,7 @@ module ntt_tb;
     job_credit_base = u_source.credits_taken;
     u_source.allow(job_beats());
     job_active = 1'b1;
+    expect_job_work();
     apb::write(CTRL, JOB_START, error);
     if (error) report::abandon("JOB_START rejected");
   endtask
@@ -371,6 +372,123 @@ module ntt_tb;
           > LANES * u_sink.received.size() + SLOT_COLUMNS * COLUMN * bound_partitions + LANES)
         fail($sformatf("%0d beats credited against %0d received, beyond the slots of %0d partitions",
                        u_source.credits_taken - job_credit_base, u_sink.received.size(), bound_partitions));
+    end
+  end
+
+  // ==========================================================================
+  // Macro activity
+  // ==========================================================================
+  // A partition has work from a start that deals it a column until the output
+  // beat that ends its last column, and from a BIST start until BIST_DONE.
+  // Outside its work no macro of the partition may be enabled, and its clock
+  // stops within CLOCK_STOP cycles. A clk reset counts as work until
+  // RESET_SETTLE cycles after its release. A whole BIST reads and writes
+  // every word of every macro exactly as often as March C- does.
+  localparam longint unsigned NEVER = 64'hFFFF_FFFF_FFFF_FFFF;
+
+  bit              macros_armed = 1'b0;
+  bit              clk_reset    = 1'b1;
+  longint unsigned quiet_from [PARTITIONS];
+  bit              owed       [PARTITIONS];
+  longint unsigned final_beat [PARTITIONS];
+  longint unsigned seen_edges [$];
+  bit              flagged    [$];
+
+  // Only a run with +macro_pins has the probes bound, because the sign-off
+  // bench sees the design at its ports alone.
+  task automatic arm_macro_checks();
+    if (!$test$plusargs("macro_pins")) return;
+    if (macros::name.size() != PARTITIONS * PART_MACROS)
+      fail($sformatf("%0d macro probes bound, expected %0d", macros::name.size(), PARTITIONS * PART_MACROS));
+    foreach (macros::name[m]) begin
+      seen_edges.push_back(macros::edges[m]);
+      flagged.push_back(1'b0);
+    end
+    macros_armed = 1'b1;
+  endtask
+
+  // Columns go to the enabled partitions in turn, from the first one at every
+  // pass, so the last column of each follows from the job's shape.
+  task automatic expect_job_work();
+    int unsigned     enabled [$];
+    longint unsigned base;
+    longint unsigned columns;
+    longint unsigned column;
+    int unsigned     part;
+
+    for (int p = 0; p < PARTITIONS; p++) if (job_part_en[p]) enabled.push_back(p);
+    base = 0;
+    for (int pass = 0; pass < job_passes; pass++) begin
+      columns = columns_of(pass);
+      for (int rank = 0; rank < enabled.size() && rank < columns; rank++) begin
+        part             = enabled[rank];
+        column           = rank + (columns - 1 - rank) / enabled.size() * enabled.size();
+        owed[part]       = 1'b1;
+        final_beat[part] = base + (COLUMN * column + COLUMN - 1) / LANES;
+        quiet_from[part] = NEVER;
+      end
+      base += pass_beats(columns);
+    end
+  endtask
+
+  task automatic expect_bist_work();
+    foreach (quiet_from[p]) begin
+      owed[p]       = 1'b0;
+      quiet_from[p] = NEVER;
+    end
+    macros::clear_accesses();
+  endtask
+
+  task automatic end_bist_work();
+    if (macros_armed) begin
+      foreach (macros::name[m]) begin
+        if (macros::reads[m] != MARCH_READS * macros::words[m] || macros::writes[m] != MARCH_WRITES * macros::words[m])
+          fail($sformatf("%s made %0d reads and %0d writes in a BIST, expected %0d and %0d", macros::name[m],
+                         macros::reads[m], macros::writes[m], MARCH_READS * macros::words[m],
+                         MARCH_WRITES * macros::words[m]));
+      end
+    end
+    foreach (quiet_from[p]) quiet_from[p] = clk_count;
+  endtask
+
+  // Pins are judged at the falling edge, clear of every rising edge
+  always @(negedge clk) begin
+    int unsigned part;
+
+    if (rst_n !== 1'b1) begin
+      clk_reset = 1'b1;
+      foreach (quiet_from[p]) begin
+        owed[p]       = 1'b0;
+        quiet_from[p] = NEVER;
+      end
+    end else begin
+      if (clk_reset) begin
+        foreach (quiet_from[p]) quiet_from[p] = clk_count + RESET_SETTLE;
+      end
+      clk_reset = 1'b0;
+      foreach (owed[p]) begin
+        if (owed[p] && u_sink.received.size() > final_beat[p]) begin
+          owed[p]       = 1'b0;
+          quiet_from[p] = clk_count;
+        end
+      end
+    end
+
+    if (macros_armed) begin
+      foreach (macros::name[m]) begin
+        part = macros::partition[m];
+        if (!flagged[m] && part < PARTITIONS && quiet_from[part] != NEVER && clk_count >= quiet_from[part]) begin
+          if (macros::enabled[m] !== 1'b0) begin
+            fail($sformatf("%s enabled in partition %0d without work", macros::name[m], part));
+            flagged[m] = 1'b1;
+          end else if (macros::edges[m] != seen_edges[m] && clk_count >= quiet_from[part] + CLOCK_STOP) begin
+            fail($sformatf("%s clocked %0d cycles into a stretch without work of partition %0d", macros::name[m],
+                           clk_count - quiet_from[part], part));
+            flagged[m] = 1'b1;
+          end
+        end
+        seen_edges[m] = macros::edges[m];
+      end
     end
   end
 
@@ -452,6 +570,7 @@ module ntt_tb;
   // is measured across two crossings to pclk, hence the 28-cycle margin.
   task automatic run_bist(input bit try_job_start);
     longint unsigned start;
+    expect_bist_work();
     apb::write_ok(CTRL, BIST_START);
     start = clk_count;
     if (try_job_start) begin
@@ -462,6 +581,7 @@ module ntt_tb;
       @(posedge clk);
       if (clk_count - start > 40000) report::abandon("no irq for BIST_DONE");
     end
+    end_bist_work();
     $display("BIST done %0d cycles after its start", clk_count - start);
     if (clk_count - start < 10 * 256 - 28) fail($sformatf("BIST done after only %0d cycles", clk_count - start));
     apb::wait_irq_status(BIST_DONE, 2, "BIST_DONE");
@@ -495,6 +615,7 @@ module ntt_tb;
     run_bist(1'b0);
 
     // rst_n aborts a BIST and clears its results, and the next one passes
+    expect_bist_work();
     apb::write_ok(CTRL, BIST_START);
     repeat ($urandom_range(200, 2000)) @(posedge clk);
     pulse_rst_n(32);
@@ -505,11 +626,13 @@ module ntt_tb;
     run_bist(1'b0);
 
     // presetn during a BIST, which still ends and reports
+    expect_bist_work();
     apb::write_ok(CTRL, BIST_START);
     repeat ($urandom_range(200, 2000)) @(posedge clk);
     pulse_presetn(8);
     apb::check(IRQ_ENABLE, 32'h0);
     apb::wait_irq_status(BIST_DONE, 2000, "BIST_DONE after presetn");
+    end_bist_work();
     apb::check(STATUS, BIST_PASS, BIST_PASS | BIST_BUSY | JOB_BUSY);
     apb::check(BIST_FAIL_0, 32'h0);
     apb::check(BIST_FAIL_1, 32'h0);
@@ -777,6 +900,7 @@ module ntt_tb;
       load_random_passes();
       job_credit_base = u_source.credits_taken;
       u_source.allow(job_beats());
+      expect_job_work();
       fork
         apb::access(1'b1, CTRL, JOB_START, 4'hF, 1'b0, data, error, aborted);
         begin
@@ -850,6 +974,7 @@ module ntt_tb;
     for (longint unsigned offset = 0; offset < handshake + 16; offset++) begin
       one_column_job();
       u_source.allow(job_beats());
+      expect_job_work();
       fork
         apb::access(1'b1, CTRL, JOB_START, 4'hF, 1'b0, data, error, aborted);
         begin
@@ -1091,6 +1216,7 @@ module ntt_tb;
 
     if (test_name == "reset_both" || test_name == "reset_clk" || test_name == "reset_apb") power_up(32, 8);
     else power_up(40, 10);
+    arm_macro_checks();
 
     case (test_name)
       "workload":   test_workload();
