@@ -18,8 +18,8 @@ set gate_clearance    3.0
 # The spine's registers wait for the partitions' internal tree, about
 # 225 ps from the clock pin, so their own trees start behind a delay chain.
 set delay_buffer       BUFx2_ASAP7_75t_R
-set spine_delay_stages 1
-set free_delay_stages  2
+set spine_delay_stages 0
+set free_delay_stages  3
 
 # Delay ahead of the APB clock tree, for scan steps between the domains
 set pclk_delay_buffer HB4xp67_ASAP7_75t_R

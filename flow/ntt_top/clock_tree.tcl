@@ -183,6 +183,26 @@ for {set stage 0} {$stage < $pclk_delay_stages} {incr stage} {
 set pclk_net $net
 move_loads $pclk_loads $pclk_net
 
+# ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+
+# Each clock port drives one buffer beside its pin, so that no port meets
+# the root muxes directly. This comes after the roots were found from the
+# port nets above.
+foreach port {clk pclk tclk} {
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {[microns [$box yMin]] - 3.0}]
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    move_loads $loads [clock_buffer ${port}_port_buffer $branch_buffer $x $y $port_net]
+}
+
 detailed_placement
 foreach inst $clock_cells {
     $inst setPlacementStatus FIRM
@@ -208,3 +228,29 @@ foreach name $trunk_nets {
 clock_tree_synthesis -clk_nets [list [$free_net getName] [$gated_net getName] [$pclk_net getName]] \
     -buf_list $clock_buffers -root_buf $root_buffer -max_skew $max_skew -apply_ndr none
 set_dont_touch [lmap inst $clock_cells {$inst getName}]
+
+# ----------------------------------------------------------------------------
+# Link port registers on the free tree
+# ----------------------------------------------------------------------------
+
+# The few link registers that run without the spine gate sit on the smaller
+# free tree and reached their clock about 35 ps before the spine's mean,
+# which is the limit for registers on port paths. Each gets one delay
+# buffer at its clock pin.
+set link_pins [concat [get_fanout -from [get_ports {in_valid out_credit}] -endpoints_only] \
+    [get_fanin -to [get_ports {in_credit out_valid}] -startpoints_only]]
+set free_instances [lmap iterm $free_loads {[$iterm getInst] getName}]
+set delayed {}
+foreach pin $link_pins {
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {$name ni $free_instances || $name in $delayed} {
+        continue
+    }
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$clock_pin getName]] -buffer_name link_clock_delay
+    lappend delayed $name
+}
+puts "Link registers on the free tree, delayed: $delayed"

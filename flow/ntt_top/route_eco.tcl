@@ -3,20 +3,29 @@
 # ============================================================================
 # The flow's own mode leaves test_mode and scan_en free, where sign-off's
 # modes hold them. Each round loads one mode and one corner, as sign-off
-# times them, in a session of its own.
-#   func   setup and hold at the slow corner. The link outputs and the ends
-#          of the scan chains at the north edge miss only in this mode, and
-#          with the fast corner beside it the repair read the link outputs
-#          about 25 ps better than sign-off did.
-#   shift  hold at the fast corner. Every clock is tclk, so paths from the
-#          register file to the sequencer, which the other modes time as
-#          crossings without a hold check, get one.
+# times them, in a session of its own. The hold rounds come first, so that
+# the last round repairs setup with their buffers in place.
+#   shift       hold at the fast corner. Every clock is tclk, so paths from
+#               the register file to the sequencer, which the other modes
+#               time as crossings, get a hold check.
+#   func_fast   hold at the fast corner on the link inputs.
+#   func        setup at the slow corner. The link outputs and the ends of
+#               the scan chains at the north edge miss only in this mode.
+#
+# Sign-off gives a port path no common-path credit between the budget's
+# reference register and the register at the port, and read the link
+# outputs' setup up to 20 ps worse and the link inputs' hold up to 15 ps
+# worse than these sessions. The setup round keeps 15 ps of margin, and the
+# hold rounds put a delay cell at the pin of each link input register with
+# less than 20 ps of hold. A hold margin on every path added thousands of
+# buffers in shift, and a tighter input budget let the repair drive the
+# link wires from delay cells.
 
 source flow/lib/common.tcl
 
 set round $::env(ECO_ROUND)
-set corner [dict get {func slow shift fast} $round]
-set ::env(SIGNOFF_MODE) $round
+lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast}} $round] mode corner
+set ::env(SIGNOFF_MODE) $mode
 load_stage 5_route [list $corner]
 run_hook setup
 read_spef $build/5_route.spef
@@ -28,10 +37,22 @@ source $block_dir/route.tcl
 report_worst_slack -max
 report_worst_slack -min
 
-if {$round eq "func"} {
-    run_hook eco
-} else {
-    run_hook routed
+set setup_margin [expr {$corner eq "slow" ? 15 : 0}]
+set hold_margin  5
+run_hook eco
+
+if {$corner eq "fast"} {
+    set short [find_timing_paths -from [get_ports {in_data* in_valid out_credit}] -path_delay min \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max 20]
+    global_route -start_incremental
+    foreach path $short {
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_property $path endpoint] \
+            -buffer_name link_hold
+    }
+    detailed_placement
+    global_route -end_incremental
+    puts "Link input hold cells: [llength $short]"
+    report_worst_slack -min
 }
 detailed_route -output_drc $build/reports/5_route.drc.rpt -verbose 1
 save_stage 5_route 1
