@@ -38,7 +38,9 @@ measure:
 # from its furthest layout, because the flow may rewrite its outputs at any
 # moment. Flow outputs are never prerequisites, so that no measurement can
 # start the flow.
-level_layout  = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,build/$(1)/$(stage).odb)))
+# A level's layout may be taken from another build folder, for a trial
+level_build   = $(or $(MEASURE_BUILD_$(1)),build/$(1))
+level_layout  = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,$(call level_build,$(1))/$(stage).odb)))
 level_netlist = $(MEASURE)/$(1)/final.v
 level_spef    = $(wildcard $(MEASURE)/$(1)/final.spef)
 
@@ -47,9 +49,9 @@ measure-netlists: $(MEASURE_LEVELS:%=measure-netlist-%)
 $(MEASURE_LEVELS:%=measure-netlist-%): measure-netlist-%:
 	@mkdir -p $(MEASURE)/$*
 	@rm -f $(MEASURE)/$*/final.v $(MEASURE)/$*/final.spef
-	@layout=$(call level_layout,$*); stage=build/$*/$$(basename "$$layout" .odb); \
+	@layout=$(call level_layout,$*); stage=$(call level_build,$*)/$$(basename "$$layout" .odb); \
 	if [ -z "$$layout" ]; then \
-	    echo "Error: $* has no layout database under build/$*"; exit 1; \
+	    echo "Error: $* has no layout database under $(call level_build,$*)"; exit 1; \
 	elif [ -f $$stage.v ]; then \
 	    cp $$stage.v $(MEASURE)/$*/final.v; \
 	else \
