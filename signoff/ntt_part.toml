@@ -100,3 +100,17 @@ reason = "scan flops and chains are inserted in layout; the RTL ties scan_out lo
 what   = "latch"
 names  = ["scan_lockup*"]
 reason = "each chain ends on a lockup latch, because it continues in the spine on another clock branch"
+
+# ============================================================================
+# Macro pin checks
+# ============================================================================
+
+# The same runs with probes bound into the macro models check that no macro
+# is enabled or clocked in a partition without work and count each BIST's
+# accesses. Sign-off refuses a bind in the design's own bench, so they run as
+# a bench of their own.
+[[extra_bench]]
+top      = "ntt_tb"
+files    = ["rtl/spine_pkg.sv", "rtl/clock_mux.sv", "rtl/reset_sync.sv", "rtl/sync_2ff.sv", "rtl/clock_reset.sv", "rtl/apb_regs.sv", "rtl/column_walker.sv", "rtl/seq.sv", "rtl/link_rx.sv", "rtl/link_tx.sv", "rtl/twiddle_gen.sv", "rtl/ntt_top.sv", "tb/ntt_tb_pkg.sv", "tb/macro_probe.sv", "tb/macro_binds.sv", "tb/apb_driver.sv", "tb/link_source.sv", "tb/link_sink.sv", "tb/ntt_tb.sv"]
+plusargs = ["+test=workload +seed=1 +macro_pins", "+test=three +seed=2 +macro_pins", "+test=idle +seed=3 +macro_pins", "+test=bist +seed=4 +macro_pins", "+test=stalls +seed=5 +macro_pins", "+test=single +seed=6 +macro_pins", "+test=reset_clk +seed=7 +macro_pins", "+test=reset_apb +seed=8 +macro_pins", "+test=reset_both +seed=9 +macro_pins", "+test=small +seed=10 +macro_pins", "+test=multipass +seed=11 +macro_pins", "+test=apb +seed=12 +macro_pins"]
+timescale = "1ns/1ps"
