@@ -5,7 +5,7 @@
 CI_OUT       := build/ci
 CI_THREADS   := 4
 CI_LEVELS    := ntt_part ntt_top
-CI_FUNCTION  := lock,design,bench,mutants
+CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_LAYOUT    := placement,macros,grid,slack
 CI_FLOW_GOAL ?= all
 CI_JOBS      := 4
