@@ -229,28 +229,3 @@ clock_tree_synthesis -clk_nets [list [$free_net getName] [$gated_net getName] [$
     -buf_list $clock_buffers -root_buf $root_buffer -max_skew $max_skew -apply_ndr none
 set_dont_touch [lmap inst $clock_cells {$inst getName}]
 
-# ----------------------------------------------------------------------------
-# Link port registers on the free tree
-# ----------------------------------------------------------------------------
-
-# The few link registers that run without the spine gate sit on the smaller
-# free tree and reached their clock about 35 ps before the spine's mean,
-# which is the limit for registers on port paths. Each gets one delay
-# buffer at its clock pin.
-set link_pins [concat [get_fanout -from [get_ports {in_valid out_credit}] -endpoints_only] \
-    [get_fanin -to [get_ports {in_credit out_valid}] -startpoints_only]]
-set free_instances [lmap iterm $free_loads {[$iterm getInst] getName}]
-set delayed {}
-foreach pin $link_pins {
-    if {[get_property $pin is_port]} {
-        continue
-    }
-    set name [get_full_name [get_cells -of_objects $pin]]
-    if {$name ni $free_instances || $name in $delayed} {
-        continue
-    }
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$clock_pin getName]] -buffer_name link_clock_delay
-    lappend delayed $name
-}
-puts "Link registers on the free tree, delayed: $delayed"

@@ -37,17 +37,27 @@ source $block_dir/route.tcl
 report_worst_slack -max
 report_worst_slack -min
 
+# The hold rounds leave the link inputs to the delay cells below, because
+# the repair put its delay cells at the ports, where they drive the whole
+# link wire and cost up to 300 ps at the slow corner. The repair sees the
+# inputs 200 ps late, and the budget's own early arrival comes back after.
+set link_inputs  [get_ports {in_data* in_valid out_credit}]
+set link_outside [at_mean_arrival [expr {$mode eq "shift" ? "tclk" : "clk"}]]
+if {$corner eq "fast"} {
+    set_input_delay {*}$link_outside -min 200 $link_inputs
+}
 set setup_margin [expr {$corner eq "slow" ? 15 : 0}]
 set hold_margin  5
 run_hook eco
 
 if {$corner eq "fast"} {
-    set short [find_timing_paths -from [get_ports {in_data* in_valid out_credit}] -path_delay min \
+    set_input_delay {*}$link_outside -min 0 $link_inputs
+    set short [find_timing_paths -from $link_inputs -path_delay min \
         -group_path_count 1000 -endpoint_path_count 1 -slack_max 20]
     global_route -start_incremental
     foreach path $short {
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_property $path endpoint] \
-            -buffer_name link_hold
+        set cell [expr {[get_property $path slack] < 5 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+        insert_buffer -buffer_cell $cell -load_pins [get_property $path endpoint] -buffer_name link_hold
     }
     detailed_placement
     global_route -end_incremental
