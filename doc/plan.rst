@@ -522,6 +522,23 @@ away from the port edge. The multiplier sits between the two twiddle macros
 with the output transpose beside it, back toward the tile store for
 write-back.
 
+The outline frozen at RTL freeze is given below. The partition was resized to
+62 % utilization of its planned cells, and the spine was widened to 50.544 um,
+because the buses of the middle row crossed a 39.744 um spine with more nets
+than global routing had tracks. The column pitch (226.8 um) stays a whole
+number of the partitions' M7 supply pitch (10.8 um).
+
+================  ===================================  ======================================
+Item              Size                                 Place
+================  ===================================  ======================================
+Die               403.056 x 475.632 um                 height/width 1.18
+Partition         176.256 x 142.56 um                  rows at y = 12, 166.56 and 321.096 um
+West column       u_part0, u_part2, u_part4 (N to S)   x = 0 to 176.256 um
+Spine             50.544 um wide, full height          x = 176.256 to 226.8 um
+East column       u_part1, u_part3, u_part5 (N to S)   x = 226.8 to 403.056 um
+Channels          12 um                                north and south edges, between rows
+================  ===================================  ======================================
+
 7.2  Pins and channels
 ----------------------
 
