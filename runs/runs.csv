@@ -11,3 +11,5 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilizati
 010_top_pin_shapes,ntt_top,5_route,-3.2,-18.4,5.2,0,0,7289.2,59116,0.8483,0.1955,"north pins turned along M5 and M7; partition views of run 008; routed clean, flat insertion 506-553 ps"
 011_supply_and_eco,ntt_part,5_route,0.1,0.0,8.7,0,0,6843.9,45678,0.5951,0.1343,port buffers; register files on supply crossings with wider M6; SLVT and scan output ECO
 012_top_fresh_build,ntt_top,4_cts,,,,120%,,,,,,"clean checkout with the partition views of run 011; global routing overflows in the middle of the spine"
+013_wider_spine,ntt_top,5_route,3.7,0.0,6.5,0,0,7614.9,64652,0.8273,0.153,"spine 50.544 um from a clean build; routed clean; whole sign-off open on port slack, port skew, clock port buffers and drop"
+014_spine_tree,ntt_top,5_route,3.0,0.0,5.6,0,0,7602.4,61218,0.8272,0.2323,"spine tree from the trunk centre, clock port buffers, sign-off-mode repair rounds with link hold cells"
