@@ -23,7 +23,7 @@ Trial, from the same netlist            Spine        Global route
 ====================================== ============ ===========================
 Run 012                                 39.744 um    120 % near (209.8, 288.4)
 Routability-driven placement            39.744 um    118 % near (204.1, 307.8)
-Routability-driven placement            50.544 um    finished, 96 edges crowded
+Routability-driven placement            50.544 um    finished, 96 edges crowded (die 404.352 um)
 Stock placement (committed)             50.544 um    finished, 23 edges crowded
 ====================================== ============ ===========================
 
