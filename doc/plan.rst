@@ -376,7 +376,9 @@ leave stale data on it.
 A partition's gate opens when ``sts_idle`` is low, and one cycle ahead of any
 ingress, egress, twiddle or BIST activity. Twiddle writes count as work. The
 gate stays open for at least four cycles after the last egress request, so the
-egress pipeline drains.
+egress pipeline drains. It must close within eight cycles of the output beat
+that ends the partition's last column, and within 32 cycles of the end of a
+clk reset, which the testbench checks at the macros' clock pins.
 
 ============================
 5  Clocks, resets and modes
