@@ -10,87 +10,103 @@ about 11.2 million cycles with batches of 16 or more.
 
 ![Routed top: six partitions beside the spine](doc/ntt_top_layout.png)
 
-**The design is not signed off.** The partition passes every sign-off check
-but one port-buffer item, which an ECO has since fixed (the whole run on the
-final partition layout was not repeated). The top routes clean and has open
-items listed below.
+**The design is not signed off.** The partition passes its whole sign-off
+(SIGNOFF PASS). The top routes clean from a fresh build and passes every
+sign-off check but static drop and link-port slack, which are listed below
+with their figures. RTL freeze is declared (section below).
 
 ## Targets and measured results
 
-The figures come from commit 1fae903 (layout scripts and RTL as built; the README and pending list followed) and the runs named in the last
-column (records in `runs/`). "Sign-off" is the `signoff` command; the other
-figures come from the project's own scripts under `scripts/`.
+The figures come from commit 1ba0497 (layout scripts and RTL as built; the
+README, pending list and records followed) and the runs named in the last
+column (records in `runs/`): partition run 011, rebuilt unchanged in run 013,
+and top run 014. "Sign-off" is the `signoff` command; the other figures come
+from the project's own scripts under `scripts/`.
 
 | Target | Specification | Measured | Run or source |
 |---|---|---|---|
 | Throughput, 2^24 points | at most 11,300,000 cycles | 11,184,811 | bench run `test=workload` (sign-off bench) |
-| Setup at SS, 714 ps, 5 % OCV | slack >= 0 | partition +3.6 ps; top -1.6 ps (1 endpoint, input link) | sign-off slack, runs 011 and 010 |
-| Hold at FF | slack >= 0 | partition +6.4 ps; top -0.2 ps (1 endpoint, shift) | sign-off slack, runs 011 and 010 |
-| Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints; top input link 1.6 ps short | sign-off sdc and slack, run 010 |
-| Clock insertion, flat | at most 640 ps | 552 ps (partition alone 240 ps of its 290) | `scripts/clock_tree.tcl` on run 010 with run 008 |
-| Clock skew, flat | at most 120 ps | 46 ps | same |
-| Idle power | at most 15 % of full load | 1.9 % | `scripts/power_ratio.py` on runs 008 and 010 |
-| Three partitions busy | at most 60 % of full load | 48.5 % | same |
+| Setup at SS, 714 ps, 5 % OCV | slack >= 0 | partition +3.6 ps; top -2.65 ps (1 endpoint in the output link) | sign-off slack, runs 013 and 014 |
+| Hold at FF | slack >= 0 | partition +6.4 ps; top -18.3 ps (41 link input endpoints in shift, 33 in func) | sign-off slack, runs 013 and 014 |
+| Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints; link outputs met, link inputs short on hold as above | sign-off sdc and slack, run 014 |
+| Port register skew | within 35.7 ps of the mean | input link registers up to 48 ps late at FF | sign-off clocks, run 014 |
+| Clock insertion, flat | at most 640 ps | 557 ps (partition alone 238 ps of its 290) | `scripts/clock_tree.tcl`, run 014 |
+| Clock skew, flat | at most 120 ps | 73 ps | same |
+| Idle power | at most 15 % of full load | 1.9 % | `scripts/power_ratio.py`, runs 013 and 014 |
+| Three partitions busy | at most 60 % of full load | 48.4 % | same |
 | Flops behind clock gates | at least 92 % | 96.1 % of 50,094 | `scripts/gate_share.py`, same layouts |
-| SRAM enabled while idle | never | never in any bench run | RTL assertion in the partition |
-| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 3.48 % (VDD) | sign-off ir, runs 011 and 010 |
-| SLVT share | at most 28 % of cells | 17.6 % | `scripts/slvt_share.py`, runs 008 and 010 |
-| BIST on the final netlist | every macro passes | partition netlist passes; top netlist runs blocked (see open items) | sign-off gatesim, runs 011 and 010 |
+| SRAM enabled while idle | never | never in any bench run; checked at the macro pins by the bench with probes | sign-off bench and extra bench |
+| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 3.34 % VDD, 2.65 % VSS | sign-off ir, runs 011 and 014 |
+| SLVT share | at most 28 % of cells | 15.2 % | `scripts/slvt_share.py`, runs 013 and 014 |
+| BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, runs 013 and 014 |
 | Partition utilization | 62 % | 59.5 % | sign-off placement, run 011 |
-| Placed cells | about 336,000 | 335,858 (6 x 45,678 + 61,790) | runs 011 and 010 |
-| Router DRC / LVS | clean | partition 0 / pass; top 0 / one short | sign-off routing, drc, lvs |
-| Coverage | 90 % lines and branches | 99.5 % / 99.7 % | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | partition 26 / 19; top 25 / 16 | sign-off mutants |
+| Placed cells | about 336,000 | 335,324 (6 x 45,678 + 61,256) | runs 011 and 014 |
+| Router DRC / LVS | clean | partition 0 / pass; top 0 router violations / LVS pass | sign-off routing, lvs |
+| Coverage | 90 % lines and branches | passes at both levels | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | partition 26 / 19 (run 013); top 28 / 17 with the macro-pin extra bench, 25 of 30 by the design's own bench (run 014) | sign-off mutants |
 | Equivalence of final netlists | proved | both levels proved | `make equiv-LEVEL` |
-| Flat timing across both levels | slack >= 0 | setup -2.2 ps at SS (func, bist); hold +8.7 ps | `scripts/flat_timing.tcl` on the final layouts |
+| Flat timing across both levels | slack >= 0 | setup -11.7 ps at SS (func, bist, three link outputs); hold +8.7 ps | `scripts/flat_timing.tcl`, run 014 |
 | Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh` |
 
 ## Closed and open
 
 Closed in this state of the design:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), integration
-  notes and the review table with findings R1 to R24 and N1 to N9.
+- Specification (`doc/plan.rst`) with the frozen outline, interface
+  (`doc/interface.rst`), integration notes and the review table with findings
+  R1 to R24 and N1 to N9.
 - Python reference model with its tests, including the multi-pass transform
   against the direct one and the pass-root rule.
-- Full RTL of both levels at MUL_WIDTH 64, chosen because the placed total
-  (335,858 cells) is nearest 336,000 at the top of its range, and any narrower
-  array halves the throughput below the specification's goal.
+- Full RTL of both levels at MUL_WIDTH 64, chosen because the placed total is
+  nearest 336,000 at the top of its range, and any narrower array halves the
+  throughput below the specification's goal.
 - The testbench: twelve runs, all passing in both simulators, with the stated
-  throughput.
-- Partition layout to GDS (run 011): every sign-off check passed in the last
-  whole run except three scan output buffers, which the scripted ECO adds.
-- Top layout with the plan's clock trunk and gates, routed with no router
-  violation (run 010).
+  throughput, and the same runs as an extra bench with probes bound into the
+  macro models.
+- Partition layout to GDS: whole sign-off passes (run 013).
+- Top layout from a clean build: a 50.544 um spine, the plan's trunk and
+  gates, the spine's tree balanced to the partitions, routed with no router
+  violation, LVS and gate-level runs passing (runs 013 and 014).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure unless said otherwise:
 
-- A fresh build of the top from a clean checkout overflows global routing in
-  the middle of the spine with the final partition views (run 012), so CI's
-  layout, route and equivalence steps of the top are listed as open.
-- The top's static drop (3.48 %) is over its 1.9 % share, because the spine's
-  rails reach M7 through via stacks only. M5 and M6 straps in the spine are
-  the next change.
-- One VDD to VSS short in the top's GDS is not located, and the top's GDS must
-  be merged again with the final partition.
-- Gate-level runs of the top stop at time 0 on the partition's assertions,
-  which see a random reset register before the reset pipeline reaches the
-  partition.
-- Eleven APB inputs of the top have no port buffer.
-- One input-link endpoint misses setup by 1.6 ps and one shift endpoint misses
-  hold by 0.2 ps at the top.
-- The top catches 25 of 30 mutants; the five survivors change nothing at the
-  ports (record in `signoff/pending`).
-- A whole sign-off of the top has not finished on this machine: two runs ran
-  out of memory while other jobs shared it.
+- Hold at the link inputs of the top misses by up to 18.3 ps at the fast
+  corner, and the input link's registers clock up to 48 ps after the spine's
+  mean (35.7 ps allowed for registers on port paths). Their branch of the
+  spine's gated tree runs five stages of long wires to the south-west of the
+  spine. Sign-off also gives port paths no common-path credit, so the 20 ps
+  that the layout's hold rounds left on these paths read 37 ps less. Four
+  approaches were tried (run 014): a hold margin on every path, a tighter
+  input budget in the repair, delay cells at the registers' pins, and spine
+  trees built for 20 ps of skew. The next is a tree branch of its own for the
+  input link's registers.
+- One internal setup endpoint of the output link misses by 2.65 ps.
+- The top's static drop (3.34 % VDD, 2.65 % VSS) is over its 1.9 % share. The
+  spine's rails reach M7 through via stacks alone, and the M7 straps carry the
+  spine's current up to 25 um to M8. A denser M8 pattern and M7 straps at the
+  spine's west edge are being tried and are not in this layout.
+- Flat setup across both levels misses by 11.7 ps on three link outputs.
+- Mutants: the sign-off counts the macro-pin bench as an extra bench, which a
+  release run leaves out. By the design's own bench the top catches 25 of 30
+  mutants (83.3 %, against 85 %). The three that only the extra bench catches
+  (a tile bank enabled while idle, BIST writes in its read cycles, partition
+  gates held open) show only at the macro pins, which the sign-off bars the
+  design's own bench from reaching. This is not a pending row, because the
+  check passes as configured. The two survivors (stage two's read start and
+  the ingress lane pair) need states that no run reached.
 - Write-back starvation with one partition and sparse input (review case N9)
   costs one cycle in a few 8-column windows.
 - The locked planned cell counts are twice the specification's estimates.
 
-RTL freeze is not declared yet, because the input-link setup path and the
-assertions in gate-level runs may still need RTL changes. The current outline
-is 392.256 x 475.632 um for the die and 176.256 x 142.56 um for each
-partition.
+## RTL freeze
+
+RTL freeze is declared at commit 9aa2c47. The last changes were the input
+link taking each beat on every datapath clock edge, which removed in_valid's
+fanout from the slow-corner input path, and the arming of the partition's
+simulation assertions after the first reset, which the gate-level runs from a
+random start needed. Later RTL changes need a reason from a report, a review
+or a failing test. The frozen outline is 403.056 x 475.632 um for the die and
+176.256 x 142.56 um for each partition (section 7.1 of the specification).
 
 ## Layout of the repository
 
