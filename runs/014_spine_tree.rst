@@ -54,10 +54,20 @@ put a delay cell at the pin of each link input register that has less than
 A build of commit 1ba0497 from synthesis gave the same DEF, netlist and
 parasitics as the layout judged. Its whole sign-off passed lock, size,
 structure, design, equiv, placement, rtl, bench, coverage, crossings,
-gatesim, lvs, grid, power, macros, parasitics, electrical and corners. Open:
+gatesim, lvs, grid, power, macros, parasitics, electrical, corners,
+constrained, exceptions, sdc, routing, mutants, levels and goals. Mutants
+reached 28 of 30 and 17 of 20 with the macro-pin extra bench, and 25 of 30
+with the design's own bench alone, which is what a release counts. The
+verdict and the misses:
 
 .. code-block:: text
 
+   SIGNOFF FAIL ntt_top (not signed off): 25 passed; failed: drc, clocks;
+   open: ir, slack
+   fail rule/V6.S.1-2-3: 50048 of 'Min. spacing between V6 : 45nm' at (201.53, 288.90)
+   fail rule/M4.W.3: 1289 of 'M4 vertical width may not be an even integer multiple
+        of its minimum width' at (22.98, 307.30) and 1288 more
+   fail rule/M4.S.2: 18 of 'Min. horizontal spacing between M4 : 40nm'
    fail setup/func/SS: -0.00265 ns, u_link_tx.row_data[1068] to u_link_tx.out_data[300]; 1 of 16783
    fail hold/func/FF: -0.016653 ns, in_data[27] to u_link_rx.beat_data[27]; 33 of 16226 endpoints
    fail hold/shift/FF: -0.018273 ns, in_data[27] to u_link_rx.beat_data[27]; 41 of 16783 endpoints
@@ -75,3 +85,17 @@ spine's mean. Sign-off's port budgets take their
 reference from the register nearest the mean arrival, and its report of these
 paths carries no common-path credit between that register and the capturing
 one.
+
+4 Rule deck
+===========
+
+The deck ran on 394 of the top's 1,968 windows. The V6 markers lie in the
+top grid's via stacks from the M2 rails to the M7 straps, eight cuts at a
+66 nm pitch (via6_7_544_36_1_8_66_66). The M4 markers lie inside the
+partition copies, on the M4 pads of the partition grid's M4 to M5 via
+arrays (VIA45_1_5_58_58, 96 nm tall), for example at (137.1, 116.1) um in
+the partition. The partition's own check ran on 54 of its 270 windows and
+drew none of them. Neither fix was built in this run: the top's M2 to M7
+connection needs a cut pitch of at least 78 nm, and the partition's grid
+needs vias whose M4 pads keep an odd multiple of the minimum width.
+

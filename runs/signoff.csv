@@ -14,3 +14,19 @@ ntt_part,setup_slack_ns,0.00355
 ntt_part,synth_cells,39887
 ntt_part,timed_endpoints,50850
 ntt_part,wire_length_um,438019
+ntt_top,bench_ntt24_cycles,1.11848e+07
+ntt_top,bench_window_end_ns,3694
+ntt_top,bench_window_start_ns,1502
+ntt_top,cell_area_um2,7604.11
+ntt_top,core_area_um2,191641
+ntt_top,die_area_um2,191706
+ntt_top,excepted_endpoints,4228
+ntt_top,exceptions,15
+ntt_top,hold_slack_ns,-0.018273
+ntt_top,max_delays_ns,0.714
+ntt_top,period_ns,0.714
+ntt_top,power_mw,521.094
+ntt_top,setup_slack_ns,-0.00265
+ntt_top,synth_cells,34227
+ntt_top,timed_endpoints,51637
+ntt_top,wire_length_um,991668
