@@ -12,13 +12,7 @@ Run 006: routing margin at the tile store
 With the sources of the day's later commits (7,185 registers) and the
 settings of run 004, global routing passed once and then overflowed after
 the repair on routed estimates, in the pin channel between the first two
-tile banks:
-
-.. code-block:: text
-
-   848 nets must cross the edge of the area from (35.9, 121.4) to (45.0, 142.6) um,
-   but at these settings the router counts 699 tracks across it
-   [ERROR GRT-0232] Routing congestion too high.
+tile banks. The router's own lines are kept with the tool excerpts of run 006.
 
 Before that repair the layout missed hold by 66 ps at the fast corner, and
 the hold buffers of the repair went into the same channels.

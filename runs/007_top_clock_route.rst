@@ -31,24 +31,12 @@ to about 2,800 buffers.
 
 The first global route overflowed at the partitions' pin edges, by one to
 three tracks in the gcells beside the clock pins, where the partition gates
-then stood 1.5 um from the pins:
-
-.. code-block:: text
-
-   [INFO GRT-1286] Routing has little room in the area from (175.6, 167.0)
-   to (216.0, 273.6) um: 3335 nets must cross its edge, and at these
-   settings the router counts 3450 tracks across it.
-   [ERROR GRT-0116] Global routing finished with congestion.
+then stood 1.5 um from the pins. The router's own lines are kept with the tool excerpts of run 007.
 
 With the gates 3 um from the pins, no wide rule on the trees below the trunk
 and a layer adjustment of 0.15, the top routed. The repair on global routes
 then added 10,077 buffers to 9,301 nets, nearly all for crosstalk on nets
-into or over the partitions, which no limit asks for:
-
-.. code-block:: text
-
-   [INFO RSZ-9972] Found 9508 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 10077 buffers in 9301 nets.
+into or over the partitions, which no limit asks for. The router's own lines are kept with the tool excerpts of run 007.
 
 Detailed routing left 219 violations, all at the APB, clock and test pins on
 the north edge, which stood within the spine's 40 um (Rect Only and

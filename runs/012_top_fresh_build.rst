@@ -12,16 +12,7 @@ Run 012: top rebuilt from a clean checkout
 The CI steps ran on a clean checkout of commit 1fae903, which rebuilt both
 levels from the RTL. The partition's flow, early checks, placed-layout check,
 routed checks and equivalence check passed. The top's flow stopped at global
-routing:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 2% of the die asks for more than detailed routing can fill,
-   up to 120% near (209.8, 288.4) um.
-   [INFO GRT-1286] Routing has little room in the area from (175.6, 201.8) to
-   (216.0, 308.4) um: 3554 nets must cross its edge, and at these settings the
-   router counts 3658 tracks across it. Macros there: u_part2, u_part3.
-   [ERROR GRT-0116] Global routing finished with congestion.
+routing. The router's own lines are kept with the tool excerpts of run 012.
 
 2 Cause
 =======
