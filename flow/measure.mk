@@ -137,3 +137,15 @@ power-ratio: measure-netlists
 	    --netlist $(call level_netlist,ntt_top) --block ntt_part $(call level_netlist,ntt_part) \
 	    --models $(MEASURE_MACROS:%=rtl/models/%.sv) --lef $(MEASURE_LEFS) \
 	    --session "$(LAYOUT)" --work $(MEASURE)/power
+
+# ----------------------------------------------------------------------------
+# Rule markers on the kit's macro pins
+# ----------------------------------------------------------------------------
+
+# Reads the top's last whole sign-off, so it runs after it and is not part
+# of measure.
+SIGNOFF_DRC := build/signoff/ntt_top/drc
+
+kit-pin-markers:
+	python3 scripts/kit_pin_markers.py M4.W.3 $(SIGNOFF_DRC) --top-def build/ntt_top/6_final.def \
+	    --part-def build/ntt_part/6_final.def --lef-dir $(KIT)/lef
