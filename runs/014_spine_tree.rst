@@ -91,11 +91,13 @@ one.
 
 The deck ran on 394 of the top's 1,968 windows. The V6 markers lie in the
 top grid's via stacks from the M2 rails to the M7 straps, eight cuts at a
-66 nm pitch (via6_7_544_36_1_8_66_66). The M4 markers lie inside the
-partition copies, on the M4 pads of the partition grid's M4 to M5 via
-arrays (VIA45_1_5_58_58, 96 nm tall), for example at (137.1, 116.1) um in
-the partition. The partition's own check ran on 54 of its 270 windows and
-drew none of them. Neither fix was built in this run: the top's M2 to M7
-connection needs a cut pitch of at least 78 nm, and the partition's grid
-needs vias whose M4 pads keep an odd multiple of the minimum width.
+66 nm pitch (via6_7_544_36_1_8_66_66), and the connection needs a cut pitch
+of at least 78 nm, which this run did not build. All 1,776 edges of the M4
+width markers lie on the M4 supply pins of the kit's fakeregfile and fakeram
+abstracts, 96 nm tall, for example at (137.1, 116.1) um in the partition,
+which the check takes as the layout of those black boxes
+(scripts/kit_pin_markers.py). Half of the M4 spacing markers' edges lie off
+those pins, 39 nm west of a twiddle bank's pin ends, and are not yet traced.
+The partition's own check ran on 54 of its 270 windows and drew none of
+them.
 

@@ -45,7 +45,7 @@ from the project's own scripts under `scripts/`.
 | Partition utilization | 62 % | 59.5 % | sign-off placement, run 011 |
 | Placed cells | about 336,000 | 335,324 (6 x 45,678 + 61,256) | runs 011 and 014 |
 | Router DRC / LVS | clean | partition 0 / pass; top 0 router violations / LVS pass | sign-off routing, lvs |
-| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows; top 50,048 V6 spacing markers in its grid and 1,307 M4 markers inside the partition copies | sign-off drc, runs 013 and 014 |
+| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows; top 50,048 V6 spacing markers in its grid, 18 M4 spacing markers and 1,289 M4 width markers on the kit's macro pins inside the partition copies | sign-off drc, runs 013 and 014 |
 | Coverage | 90 % lines and branches | passes at both levels | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | partition 26 / 19 (run 013); top 28 / 17 with the macro-pin extra bench, 25 of 30 by the design's own bench (run 014) | sign-off mutants |
 | Equivalence of final netlists | proved | both levels proved | `make equiv-LEVEL` |
@@ -86,11 +86,17 @@ Open, each listed in `signoff/pending` with its figure unless said otherwise:
   input link's registers.
 - One internal setup endpoint of the output link misses by 2.65 ps.
 - The rule deck finds V6 cuts 66 nm apart in the top grid's M2 to M7 via
-  stacks (a cut pitch of at least 78 nm is needed on that connection), and
-  96 nm tall M4 pads of the partition grid's M4 to M5 via arrays, which break
-  M4's width rule. The partition's own check sampled 54 of 270 windows and
-  drew none of the latter, so the partition needs its grid's vias changed and
-  a check over more windows.
+  stacks (a cut pitch of at least 78 nm is needed on that connection), and 18
+  M4 spacing markers at the west ends of a twiddle bank's supply pins inside
+  the partition copies, not yet traced to a shape of the project's own.
+- Tool: the deck's 1,289 M4 width markers (M4.W.3) all lie on the M4 supply
+  pins of the kit's fakeram and fakeregfile abstracts, 96 nm tall, which the
+  sign-off takes as the layout of those black boxes. The project's own check
+  `make kit-pin-markers` (`scripts/kit_pin_markers.py`) stands in: it reads
+  the sign-off's rule reports and passes only if every marker of the rule
+  lies on those pins, and it failed on the M4 spacing markers, which do not.
+  The partition's own check sampled 54 of its 270 windows and drew none of
+  these markers.
 - The top's static drop (3.34 % VDD, 2.65 % VSS) is over its 1.9 % share. The
   spine's rails reach M7 through via stacks alone, and the M7 straps carry the
   spine's current up to 25 um to M8. A denser M8 pattern and M7 straps at the
