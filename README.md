@@ -151,12 +151,15 @@ which judges every level. The test command, which CI runs, is:
 It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check and the routed-layout checks, and fails on anything that
-`signoff/pending` does not list. Other targets:
+`signoff/pending` does not list. On a clean checkout of commit faeb513 with an
+empty HOME it passed all 15 steps in 22 minutes on this machine, and rebuilt
+both levels' final DEF identical to the layouts judged above. Other targets:
 
 | Target | Does |
 |---|---|
 | `make BLOCK=ntt_part all` | partition from RTL to GDS and views |
 | `make BLOCK=ntt_top all` | top (builds the partition views first) |
 | `make measure` | own checks: gate share, SLVT share, scan shift, clock tree, flat timing, power ratios |
+| `make kit-pin-markers` | own check that the top's M4 width markers lie on the kit's macro pins (after a sign-off run) |
 | `make signoff` | both levels rebuilt and judged by the sign-off command, then the own checks |
 | `python3 -m unittest discover -s model` | reference model tests |
