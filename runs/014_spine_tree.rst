@@ -42,6 +42,8 @@ Delay buffers at the free link registers'     the deal's paths lost 60 ps; -300 
 clocks                                        repair
 Spine trees built for 20 ps of skew, not 40   68,126 cells after routing, -75.9 ps setup
                                               at SS after the repair rounds
+Link hold cells aimed at 45 ps, not 20        301 cells in shift, -66.9 ps setup at SS
+                                              after the repair rounds
 ============================================= ==========================================
 
 The committed rounds hide the link inputs from the repair's hold fixing and

@@ -79,11 +79,12 @@ Open, each listed in `signoff/pending` with its figure unless said otherwise:
   mean (35.7 ps allowed for registers on port paths). Their branch of the
   spine's gated tree runs five stages of long wires to the south-west of the
   spine. Sign-off also gives port paths no common-path credit, so the 20 ps
-  that the layout's hold rounds left on these paths read 37 ps less. Four
+  that the layout's hold rounds left on these paths read 37 ps less. Five
   approaches were tried (run 014): a hold margin on every path, a tighter
-  input budget in the repair, delay cells at the registers' pins, and spine
-  trees built for 20 ps of skew. The next is a tree branch of its own for the
-  input link's registers.
+  input budget in the repair, delay cells at the registers' pins (kept),
+  spine trees built for 20 ps of skew, and delay cells aimed at 45 ps of
+  hold. The next is a tree branch of its own for the input link's
+  registers.
 - One internal setup endpoint of the output link misses by 2.65 ps.
 - The rule deck finds V6 cuts 66 nm apart in the top grid's M2 to M7 via
   stacks (a cut pitch of at least 78 nm is needed on that connection), and 18
