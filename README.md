@@ -100,8 +100,12 @@ Open, each listed in `signoff/pending` with its figure unless said otherwise:
   these markers.
 - The top's static drop (3.34 % VDD, 2.65 % VSS) is over its 1.9 % share. The
   spine's rails reach M7 through via stacks alone, and the M7 straps carry the
-  spine's current up to 25 um to M8. A denser M8 pattern and M7 straps at the
-  spine's west edge are being tried and are not in this layout.
+  spine's current up to 25 um to M8. Repeating the M8 strap pairs at a third of the
+  bump pitch and adding M7 straps at the spine's west edge and in the west
+  channels brought the drop to 1.47 % (VDD) and 1.36 % (VSS) on a trial build
+  (commit 134ab64, undone in the next commit), but that build missed setup by
+  89 to 154 ps after its repair rounds, so the grid of run 014 stays until
+  the two meet together.
 - Flat setup across both levels misses by 11.7 ps on three link outputs.
 - Mutants: the sign-off counts the macro-pin bench as an extra bench, which a
   release run leaves out. By the design's own bench the top catches 25 of 30
