@@ -38,7 +38,7 @@ Static drop, VDD                     3.34 %          1.47 %
 Static drop, VSS                     2.65 %          1.36 %
 Global route overflow                0               0
 Router violations                    0               0
-Setup at SS after the repair rounds  +15.4 ps        -89 to -154 ps
+Setup at SS after the repair rounds  +15.4 ps        -154 ps (-89 ps in another build)
 ==================================== =============== =====================
 
 The trial grid takes M7 tracks in the west channels and beside the spine's
@@ -46,4 +46,5 @@ west edge, and the top's timing then lost 100 ps or more in the layout's own
 view. The grid change was committed and undone in the next commit, so the
 grid of run 014 stands. A V6 cut pitch of 78 nm in the M2 to M7 stacks,
 tried on the same grid for the rule deck's V6 spacing, left setup at
--668 ps, and splitting the V6 cuts left 259,984 router markers.
+-668 ps, and splitting the V6 cuts left 259,984 router markers (the build
+that read -89 ps). The table of runs lists the trial build without either.
