@@ -13,6 +13,9 @@ The input link now takes each beat on every edge of the datapath clock, so
 in_valid no longer fans out to 384 enables, and the partition's two
 simulation assertions are judged only once a reset has reached the
 partition. Synthesis of the partition gave the same netlist as before.
+These were the last RTL changes that the runs called for, and RTL freeze is
+declared at commit 9aa2c47. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 Global routing of the top overflowed with a 39.744 um spine (run 012).
 Routability-driven placement alone did not help, while a spine one M7

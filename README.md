@@ -39,10 +39,10 @@ from the project's own scripts under `scripts/`.
 | Three partitions busy | at most 60 % of full load | 48.4 % | same |
 | Flops behind clock gates | at least 92 % | 96.1 % of 50,094 | `scripts/gate_share.py`, same layouts |
 | SRAM enabled while idle | never | never in any bench run; checked at the macro pins by the bench with probes | sign-off bench and extra bench |
-| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 3.34 % VDD, 2.65 % VSS | sign-off ir, runs 011 and 014 |
+| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 3.34 % VDD, 2.65 % VSS | sign-off ir, runs 013 and 014 |
 | SLVT share | at most 28 % of cells | 15.2 % | `scripts/slvt_share.py`, runs 013 and 014 |
 | BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, runs 013 and 014 |
-| Partition utilization | 62 % | 59.5 % | sign-off placement, run 011 |
+| Partition utilization | 62 % | 59.5 % | sign-off placement, run 013 |
 | Placed cells | about 336,000 | 335,324 (6 x 45,678 + 61,256) | runs 011 and 014 |
 | Router DRC / LVS | clean | partition 0 / pass; top 0 router violations / LVS pass | sign-off routing, lvs |
 | Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows; top 50,048 V6 spacing markers in its grid, 18 M4 spacing markers and 1,289 M4 width markers on the kit's macro pins inside the partition copies | sign-off drc, runs 013 and 014 |
