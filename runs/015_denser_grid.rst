@@ -41,10 +41,25 @@ Router violations                    0               0
 Setup at SS after the repair rounds  +15.4 ps        -154 ps (-89 ps in another build)
 ==================================== =============== =====================
 
-The trial grid takes M7 tracks in the west channels and beside the spine's
-west edge, and the top's timing then lost 100 ps or more in the layout's own
-view. The grid change was committed and undone in the next commit, so the
+The trial grid takes about 1 % of the spine's vertical M3, M5 and M7
+tracks at the west edge strap and 10 to 12 % of them in the west channel
+rows. The added stacks change what the placer sees, so placement and the
+clock tree change, and in the -154 ps build the misses were twiddle
+generator paths behind a clock branch that moved into a channel. Each part
+of the grid, laid on the fixed placement of run 014, gave the drops below.
+
+======================================================= ======= =======
+Grid on the placement of run 014                        VDD     VSS
+======================================================= ======= =======
+Run 014                                                 3.34 %  2.65 %
+M8 pairs at a third of the bump pitch                   2.10 %  2.55 %
+The same and the spine's west edge strap                1.94 %  2.55 %
+The same and copies in the first 24 um of the channels  1.64 %  1.36 %
+======================================================= ======= =======
+
+The M8 part alone moves neither placement nor timing, but leaves both nets
+over the share. The grid change was committed and undone in the next commit, so the
 grid of run 014 stands. A V6 cut pitch of 78 nm in the M2 to M7 stacks,
-tried on the same grid for the rule deck's V6 spacing, left setup at
--668 ps, and splitting the V6 cuts left 259,984 router markers (the build
-that read -89 ps). The table of runs lists the trial build without either.
+tried on the same grid, cleared every V6 spacing marker on 394 windows and
+cost about 0.1 % of drop, but that build's setup read -668 ps. Splitting
+the V6 cuts left 259,984 router markers (the build that read -89 ps). The table of runs lists the trial build without either.

@@ -105,7 +105,9 @@ Open, each listed in `signoff/pending` with its figure unless said otherwise:
   channels brought the drop to 1.47 % (VDD) and 1.36 % (VSS) on a trial build
   (commit 134ab64, undone in the next commit), but that build missed setup by
   89 to 154 ps after its repair rounds, so the grid of run 014 stays until
-  the two meet together.
+  the two meet together (run 015). A V6 cut pitch of 78 nm in the M2 to M7
+  stacks cleared the V6 spacing markers on such a build, whose setup then
+  read -668 ps: the top's timing moves a lot with any change of the grid.
 - Flat setup across both levels misses by 11.7 ps on three link outputs.
 - Mutants: the sign-off counts the macro-pin bench as an extra bench, which a
   release run leaves out. By the design's own bench the top catches 25 of 30
