@@ -567,6 +567,14 @@ has M1 and M2 rails, M5 straps and M6 straps. Its supply pins are the M6 strap
 sections where the top's M7 straps cross, so the partition's own analysis
 includes the drop along M6.
 
+Each bump lands on a 16 um square pad on M9, and only bumps whose whole pad
+lies on the die are used. A pad covers 16 um of the pair of M9 straps under
+it, so the drop analysis feeds each net at points 2 um apart along both
+strap sections under each pad (scripts/bump_sources.py writes them from the
+outline). The M9 straps end 2.6 um beyond their net's outermost bump rows,
+and those rows keep only the points within that reach. Chip integration
+lands the bumps on these pads.
+
 Static drop is held to 3 % at 1.25 times full-load power, shared as 0.5 % in a
 partition and 1.9 % in the top at full load. Full load is a sustained batch on
 all six partitions. For the drop the macros count the power below, and a

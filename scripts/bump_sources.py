@@ -11,6 +11,11 @@ PITCH = 50.0
 PAD = 16.0
 STRAP_CENTRES = (-1.0, 1.0)
 LAYER = "M9"
+# Feed points along each strap under the pad, 2 um apart. The M9 straps end
+# 2.6 um beyond the outermost bump rows of their net, so the first and last
+# row keep only the points within that reach.
+ALONG = (-6.0, -4.0, -2.0, 0.0, 2.0, 4.0, 6.0)
+STRAP_REACH = 2.6
 
 
 def outline(setup):
@@ -51,16 +56,22 @@ def main():
         "# ntt_top_bumps.toml - top supply feed points at the bumps",
         "# " + "=" * 76,
         f"# Written by scripts/bump_sources.py for a {width:g} x {height:g} um die; run it again after",
-        "# a change of the outline. Each bump feeds the pair of M9 straps under it.",
+        "# a change of the outline. Each bump's 16 um pad feeds the pair of M9 straps under it,",
+        "# at points 2 um apart along each strap section that the pad covers.",
         "",
         "[power]",
     ]
     for net, (first_x, first_y) in (("VDD", first_vdd), ("VSS", first_vss)):
         lines.append(f"sources.{net} = [")
-        for y in lattice(height, first_y):
-            row = [f'["{LAYER}", {x + offset:7.3f}, {y:7.3f}]'
-                   for x in lattice(width, first_x) for offset in STRAP_CENTRES]
-            lines.append("    " + ", ".join(row) + ",")
+        rows = lattice(height, first_y)
+        for y in rows:
+            along = [step for step in ALONG
+                     if not (y == rows[0] and step < -STRAP_REACH)
+                     and not (y == rows[-1] and step > STRAP_REACH)]
+            for x in lattice(width, first_x):
+                points = [f'["{LAYER}", {x + offset:7.3f}, {y + step:7.3f}]'
+                          for offset in STRAP_CENTRES for step in along]
+                lines.append("    " + ", ".join(points) + ",")
         lines.append("]")
 
     text = "\n".join(lines) + "\n"
