@@ -29,6 +29,9 @@ source $block_dir/place.tcl
 # ----------------------------------------------------------------------------
 
 global_placement -density $density
+if {[info procs before_stitch] ne {}} {
+    before_stitch
+}
 scan_stitch $scan_starts $scan_ends [env_value SCAN_CLOCK_PORT clk] $scan_latch $scan_order
 
 # Input buffers come after the chains, so that each scan input's buffer also
@@ -42,6 +45,9 @@ if {$port_buffers} {
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven {*}[expr {$routability ? "-routability_driven" : ""}] -density $density
+if {[info procs after_timing_placement] ne {}} {
+    after_timing_placement
+}
 estimate_parasitics -placement
 report_worst_slack -max
 
