@@ -39,13 +39,20 @@ set strap       2.0
 set strap_shift 3.2
 set first_vss_x [expr {fmod($width / 2.0 + $bump_pitch / 2, $bump_pitch) - $strap_shift / 2}]
 set first_vss_y [expr {fmod($height / 2.0 + $bump_pitch / 2, $bump_pitch) - $strap_shift / 2}]
-add_pdn_stripe -grid core -layer M8 -width $strap -pitch $bump_pitch -starts_with GROUND \
-    -spacing [expr {$bump_pitch / 2 - $strap}] -offset $first_vss_y
+
+# M8 carries no signals, so its pairs repeat at a third of the bump pitch.
+# Every bump row keeps its pair, and the M7 straps then carry the spine's
+# current at most 8.3 um to M8 instead of 25 um.
+set m8_pitch [expr {$bump_pitch / 3}]
+add_pdn_stripe -grid core -layer M8 -width $strap -pitch $m8_pitch -starts_with GROUND \
+    -spacing [expr {$m8_pitch / 2 - $strap}] -offset $first_vss_y
 add_pdn_stripe -grid core -layer M9 -width $strap -pitch $bump_pitch -starts_with GROUND \
     -spacing [expr {$bump_pitch / 2 - $strap}] -offset $first_vss_x
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks' V6 arrays under the 0.544 um M7 straps would put their cuts
+# 66 nm apart, and the rule deck wants 45 nm between 32 nm cuts (V6.S).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
