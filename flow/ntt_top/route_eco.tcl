@@ -11,6 +11,12 @@
 #   func_fast   hold at the fast corner on the link inputs.
 #   func        setup at the slow corner. The link outputs and the ends of
 #               the scan chains at the north edge miss only in this mode.
+#   shift_slow  hold at the slow corner in shift. The APB registers' tree
+#               starts behind a chain of delay cells, which at the slow
+#               corner puts them up to 270 ps after the registers whose mean
+#               arrival the tester's budget counts from, so APB inputs can
+#               miss hold there. It comes last, so that the rounds before it
+#               stay as they were, and touches only paths that miss.
 #
 # Sign-off gives a port path no common-path credit between the budget's
 # reference register and the register at the port, and read the link
@@ -24,7 +30,7 @@
 source flow/lib/common.tcl
 
 set round $::env(ECO_ROUND)
-lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast}} $round] mode corner
+lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast} shift_slow {shift slow}} $round] mode corner
 set ::env(SIGNOFF_MODE) $mode
 load_stage 5_route [list $corner]
 run_hook setup
@@ -46,9 +52,45 @@ set link_outside [at_mean_arrival [expr {$mode eq "shift" ? "tclk" : "clk"}]]
 if {$corner eq "fast"} {
     set_input_delay {*}$link_outside -min 200 $link_inputs
 }
-set setup_margin [expr {$corner eq "slow" ? 15 : 0}]
+set setup_margin [expr {$round eq "func" ? 15 : 0}]
 set hold_margin  5
-run_hook eco
+if {$round ne "shift_slow"} {
+    run_hook eco
+}
+
+# At the slow corner in shift, sign-off counted the tester's APB budget from
+# a register clocked 30 ps earlier than the one that this session chooses
+# (400.7 against 430.8 ps in one build), and read APB inputs up to 21 ps
+# short of hold. A general hold repair here put its delay cells at the APB
+# registers' inputs, on the paths from the clk domain too, whose 714 ps
+# bound they then broke. This round instead puts delay cells only on the
+# APB input wires, behind each port's input buffer, until every APB input
+# has 10 ps of hold against an arrival 40 ps earlier than the budget's.
+if {$round eq "shift_slow"} {
+    set_input_delay {*}$apb_outside -min -40 $apb_inputs
+    global_route -start_incremental
+    set added 0
+    foreach port [get_ports $apb_inputs] {
+        for {set step 0} {$step < 3} {incr step} {
+            set path [find_timing_paths -from $port -path_delay min -group_path_count 1]
+            if {$path eq {} || [get_property $path slack] >= 10} {
+                break
+            }
+            # The port's wire ends on its input buffer; the delay cell goes
+            # between that buffer and everything that it drives.
+            set buffer_out [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]] -filter "direction == output"]
+            set loads [get_pins -of_objects [get_nets -of_objects $buffer_out] -filter "direction == input"]
+            set cell [expr {[get_property $path slack] < -15 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+            insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name apb_hold
+            incr added
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    puts "APB input delay cells: $added"
+    set_input_delay {*}$apb_outside -min 0 $apb_inputs
+    report_worst_slack -min
+}
 
 if {$corner eq "fast"} {
     set_input_delay {*}$link_outside -min 0 $link_inputs
