@@ -19,7 +19,7 @@ set gate_clearance    3.0
 # 225 ps from the clock pin, so their own trees start behind a delay chain.
 set delay_buffer       BUFx2_ASAP7_75t_R
 set spine_delay_stages 0
-set free_delay_stages  3
+set free_delay_stages  2
 
 # Delay ahead of the APB clock tree, for scan steps between the domains
 set pclk_delay_buffer HB4xp67_ASAP7_75t_R
