@@ -119,7 +119,7 @@ $(eval $(call layout_stage,3_place,2_floorplan.odb,place,$(PLACE_SCRIPTS),$(PLAC
 $(eval $(call layout_stage,4_cts,3_place.odb,cts,$(CTS_SCRIPTS),$(CTS_SETTINGS)))
 $(eval $(call layout_stage,5_route,4_cts.odb,route,$(ROUTE_SCRIPTS),$(ROUTE_SETTINGS)))
 
-FINAL_SCRIPTS ?= flow/lib/common.tcl flow/lib/final.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+FINAL_SCRIPTS ?= flow/lib/common.tcl flow/lib/final.tcl flow/lib/via_clearance.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 $(eval $(call layout_stage,6_final,5_route.odb,final,$(FINAL_SCRIPTS),))
 
 # DEF and parasitics are written with the database.

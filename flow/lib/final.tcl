@@ -6,6 +6,15 @@ source flow/lib/common.tcl
 
 load_stage 5_route {slow fast}
 run_hook setup
+source flow/lib/via_clearance.tcl
+
+# ----------------------------------------------------------------------------
+# Supply vias beside macro pins
+# ----------------------------------------------------------------------------
+
+# 40 nm of M4 spacing in the rule deck, and 2 nm more so that rounding
+# can't take it back
+clear_supply_vias M4 M5 0.042
 
 # ----------------------------------------------------------------------------
 # Fill
