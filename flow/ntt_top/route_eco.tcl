@@ -11,6 +11,8 @@
 #   func_fast   hold at the fast corner on the link inputs.
 #   func        setup at the slow corner. The link outputs and the ends of
 #               the scan chains at the north edge miss only in this mode.
+#   port_clocks the link and scan port registers that clock more than 20 ps
+#               after the mean at SS move one level up their clock tree.
 #   shift_slow  hold at the slow corner in shift. The APB registers' tree
 #               starts behind a chain of delay cells, which at the slow
 #               corner puts them up to 270 ps after the registers whose mean
@@ -30,7 +32,7 @@
 source flow/lib/common.tcl
 
 set round $::env(ECO_ROUND)
-lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast} shift_slow {shift slow}} $round] mode corner
+lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast} shift_slow {shift slow} port_clocks {func slow}} $round] mode corner
 set ::env(SIGNOFF_MODE) $mode
 load_stage 5_route [list $corner]
 run_hook setup
@@ -54,8 +56,62 @@ if {$corner eq "fast"} {
 }
 set setup_margin [expr {$round eq "func" ? 15 : 0}]
 set hold_margin  5
-if {$round ne "shift_slow"} {
+if {$round ni {shift_slow port_clocks}} {
     run_hook eco
+}
+
+# The link's port registers must clock within 35.7 ps of the mean arrival of
+# the clk registers. A few of them hang on late leaves of the free tree (up
+# to 53 ps after the mean at SS in one build), whose branches serve many
+# other registers. This round moves each link port register that clocks
+# more than 20 ps after the mean at SS onto the net ahead of its leaf
+# buffer, which takes that buffer's delay (30 to 45 ps at SS) off its clock;
+# the rounds after it repair the paths that this moves.
+if {$round eq "port_clocks"} {
+    set found   [::clock_arrival::sinks clk]
+    set arrival [dict get $found [lindex [dict keys $found] 0]]
+    set mean    [::clock_arrival::mean $arrival]
+    set latency [dict create]
+    dict for {pin time} $arrival {
+        dict set latency [get_full_name $pin] $time
+    }
+    set registers {}
+    foreach path [find_timing_paths -from [get_ports {in_data* in_valid out_credit scan_in*}] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    }
+    foreach path [find_timing_paths -to [get_ports {out_data* out_valid in_credit scan_out*}] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    }
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    set moved 0
+    foreach name [lsort -unique $registers] {
+        set clock_pin "$name/CLK"
+        if {![dict exists $latency $clock_pin] || [dict get $latency $clock_pin] - $mean <= 20} {
+            continue
+        }
+        set iterm [[$block findInst $name] findITerm CLK]
+        set leaf_net [$iterm getNet]
+        set leaf_buffer {}
+        foreach other [$leaf_net getITerms] {
+            if {[$other isOutputSignal]} {
+                set leaf_buffer [$other getInst]
+            }
+        }
+        if {$leaf_buffer eq {} || [$leaf_buffer findITerm A] eq "NULL"} {
+            continue
+        }
+        set parent_net [[$leaf_buffer findITerm A] getNet]
+        puts [format "Port register %s: %.1f ps after the mean, moved from %s to %s" $name \
+            [expr {[dict get $latency $clock_pin] - $mean}] [$leaf_net getName] [$parent_net getName]]
+        $iterm disconnect
+        $iterm connect $parent_net
+        incr moved
+    }
+    global_route -end_incremental
+    puts "Port registers moved up their clock tree: $moved"
 }
 
 # At the slow corner in shift, sign-off counted the tester's APB budget from
