@@ -614,9 +614,17 @@ Margin                                          40 ps
 Total                                           640 ps
 ==============================================  ==========
 
-The farthest partition pin is about 340 um of trunk from the port. The spine's
-sinks are delayed to match the partition's internal latency, and the gates at
-the trunk ends keep the shared path long, so OCV adds little skew.
+The farthest partition pin is about 340 um of trunk from the port. The gates
+at the trunk ends keep the shared path long, so OCV adds little skew. The
+spine's gated tree starts at the trunk centre and its free registers two
+delay buffers later, so that with the link registers in the spine the
+spine's registers clock about 165 ps before the partitions' registers at the
+slow corner, within the skew limit (114 ps over all sinks in the flat
+measure). Timing across the partition edge uses the partition's own clock
+latency from its views. Delaying the spine's trees by four or five buffers to
+match the partitions added 10,000 to 14,000 hold buffers in trial builds, and
+is not done. The link and scan port registers clock within 35.7 ps of the
+mean of the top's registers, which the port budgets count from.
 
 ==========================
 10  Sizes and margins
