@@ -104,12 +104,27 @@ if {$round eq "port_clocks"} {
             continue
         }
         set parent_net [[$leaf_buffer findITerm A] getNet]
-        puts [format "Port register %s: %.1f ps after the mean, moved from %s to %s" $name \
-            [expr {[dict get $latency $clock_pin] - $mean}] [$leaf_net getName] [$parent_net getName]]
+        set parent_driver {}
+        foreach other [$parent_net getITerms] {
+            if {[$other isOutputSignal]} {
+                set parent_driver [$other getInst]
+            }
+        }
+        lassign [[$iterm getInst] getLocation] rx ry
+        lassign [$parent_driver getLocation] px py
+        set distance [ord::dbu_to_microns [expr {abs($rx - $px) + abs($ry - $py)}]]
+        puts [format "Port register %s: %.1f ps after the mean, moved from %s to %s, %.0f um from its driver" \
+            $name [expr {[dict get $latency $clock_pin] - $mean}] [$leaf_net getName] [$parent_net getName] $distance]
         $iterm disconnect
         $iterm connect $parent_net
+        # A register far from that net's driver gets a buffer of its own
+        # beside it, so that the long wire doesn't break the clock slew limit.
+        if {$distance > 60} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $clock_pin] -buffer_name port_clock
+        }
         incr moved
     }
+    detailed_placement
     global_route -end_incremental
     puts "Port registers moved up their clock tree: $moved"
 }
