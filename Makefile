@@ -53,10 +53,11 @@ SYNTH_LIBS        := $(SLOW_LIBS)
 # Views of the hardened blocks inside this level, made by their own flow
 BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYP_LIBS) $(BLOCK_FAST_LIBS)
 # The block's make gets none of this level's command-line settings, which
-# would otherwise override its own outline and stage settings.
+# would otherwise override its own outline and stage settings. Its final
+# stage comes too, so that the GDS merged here is never older than the block.
 ifneq ($(HARD_BLOCKS),)
-$(BLOCK_VIEWS) &: FORCE
-	$(foreach block,$(HARD_BLOCKS),MAKEFLAGS= $(MAKE) --no-print-directory BLOCK=$(block) BUILD=build/$(block) THREADS=$(THREADS) views &&) true
+$(BLOCK_VIEWS) $(BLOCK_GDS) &: FORCE
+	$(foreach block,$(HARD_BLOCKS),MAKEFLAGS= $(MAKE) --no-print-directory BLOCK=$(block) BUILD=build/$(block) THREADS=$(THREADS) views final &&) true
 endif
 
 # Constraints fall back to a scratch clock until the block's own file exists.
