@@ -14,3 +14,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilizati
 013_wider_spine,ntt_top,5_route,3.7,0.0,6.5,0,0,7614.9,64652,0.8273,0.153,"spine 50.544 um from a clean build; routed clean; whole sign-off open on port slack, port skew, clock port buffers and drop"
 014_spine_tree,ntt_top,5_route,3.0,0.0,5.6,0,0,7602.4,61218,0.8272,0.2323,"spine tree from the trunk centre, clock port buffers, sign-off-mode repair rounds with link hold cells"
 015_denser_grid,ntt_top,5_route,-118.9,-26081.1,1.4,0,0,8033.8,66954,0.8295,0.156,"trial top grid with M8 pairs at a third of the bump pitch and added M7 straps; drop met, setup lost; set aside"
+016_link_registers_in_spine,ntt_top,5_route,12.7,0.0,7.5,0,0,6887.7,52746,0.8235,0.2006,"link port registers in the spine, M8 pairs at a third of the bump pitch, V6 cut pitch, free tree two buffers, port clock and slow shift rounds; whole sign-off open on VDD drop, one port register and the kit pins"
