@@ -675,10 +675,18 @@ module ntt_tb;
     bound_partitions = 0;
   endtask
 
+  // Rate window of the sparse-input job, between whole beats
+  localparam int unsigned SPARSE_COLUMNS = 96;
+  localparam int unsigned SPARSE_FIRST   = 15;
+  localparam int unsigned SPARSE_LAST    = 93;
+
   task automatic test_single();
     longint unsigned resume;
     longint unsigned piled;
+    longint unsigned span;
     int unsigned     part;
+    int unsigned     first_beat;
+    int unsigned     last_beat;
     part = $urandom_range(5);
     $display("partition %0d", part);
     new_job(1, 6'(1 << part));
@@ -712,6 +720,26 @@ module ntt_tb;
       set_pass(0, 3, 3, stimulus::root());
       run_job(5000);
     end
+
+    // The first job's partition alone again, with the output flowing and a third
+    // of the source's beat slots left empty. Write-back has the lowest bank
+    // priority and falls behind at times, but the partition must still
+    // finish a column every 64 cycles on average.
+    new_job(1, 6'(1 << part));
+    set_pass(0, SPARSE_COLUMNS / 16, 16, stimulus::root());
+    u_source.send_percent = 65;
+    bound_partitions      = 1;
+    run_job(10000);
+    bound_partitions      = 0;
+    u_source.send_percent = 100;
+
+    first_beat = SPARSE_FIRST * COLUMN / LANES;
+    last_beat  = SPARSE_LAST * COLUMN / LANES;
+    span       = u_sink.arrival_cycle[last_beat] - u_sink.arrival_cycle[first_beat];
+    $display("sparse input: columns %0d to %0d in %0d cycles", SPARSE_FIRST, SPARSE_LAST, span);
+    if (span > COLUMN * (SPARSE_LAST - SPARSE_FIRST))
+      fail($sformatf("one partition with sparse input took %0d cycles for %0d columns", span,
+                     SPARSE_LAST - SPARSE_FIRST));
   endtask
 
   // The pclk side sees the clk side out of reset from the fourth pclk edge
