@@ -3,8 +3,11 @@
 # ============================================================================
 # The flow's own mode leaves test_mode and scan_en free, where sign-off's
 # modes hold them. Each round loads one mode and one corner, as sign-off
-# times them, in a session of its own. The hold rounds come first, so that
-# the last round repairs setup with their buffers in place.
+# times them, in a session of its own. The moves come first, then the hold
+# rounds, so that the setup round repairs with their buffers in place.
+#   spine_moves placement only: port registers far west of the spine move
+#               into it, and large clock buffers off the spine's edge
+#               strips, where the rails are fed from one side.
 #   shift       hold at the fast corner. Every clock is tclk, so paths from
 #               the register file to the sequencer, which the other modes
 #               time as crossings, get a hold check.
@@ -12,7 +15,8 @@
 #   func        setup at the slow corner. The link outputs and the ends of
 #               the scan chains at the north edge miss only in this mode.
 #   port_clocks the link and scan port registers that clock more than 20 ps
-#               after the mean at SS move one level up their clock tree.
+#               after the mean at SS move one level up their clock tree;
+#               a leaf buffer left without loads is removed.
 #   shift_slow  hold at the slow corner in shift. The APB registers' tree
 #               starts behind a chain of delay cells, which at the slow
 #               corner puts them up to 270 ps after the registers whose mean
@@ -32,7 +36,7 @@
 source flow/lib/common.tcl
 
 set round $::env(ECO_ROUND)
-lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast} shift_slow {shift slow} port_clocks {func slow}} $round] mode corner
+lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast} shift_slow {shift slow} port_clocks {func slow} spine_moves {func slow}} $round] mode corner
 set ::env(SIGNOFF_MODE) $mode
 load_stage 5_route [list $corner]
 run_hook setup
@@ -56,8 +60,100 @@ if {$corner eq "fast"} {
 }
 set setup_margin [expr {$round eq "func" ? 15 : 0}]
 set hold_margin  5
-if {$round ni {shift_slow port_clocks}} {
+if {$round ni {shift_slow port_clocks spine_moves}} {
     run_hook eco
+}
+
+# Port registers more than 10 um west of the spine move into the spine's
+# west band, as placement does with the registers that it finds by
+# connectivity, and the port clock round then sees to their clocks.
+# Placement left the input link's credit register 160 um west of the spine
+# (it drives its port through an inverter and the port buffer, one gate
+# more than placement looks through), where it clocked 48 ps after the mean.
+# The spine's rows start about 8 um west of their first VDD stack and end
+# about 9 um east of their last, so a large clock buffer there is fed along
+# the rails from one side. Clock buffers of drive 12 and up in those strips
+# move beside the nearest VDD strap inside the spine.
+
+proc cell_center {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+if {$round eq "spine_moves"} {
+    set block   [ord::get_db_block]
+    set die     [$block getDieArea]
+    set spine_x [expr {([ord::dbu_to_microns [$die dx]] - $::env(SPINE_WIDTH)) / 2.0}]
+    set spine_end [expr {$spine_x + $::env(SPINE_WIDTH)}]
+
+    set registers {}
+    foreach path [find_timing_paths -from [get_ports {in_data* in_valid out_credit}] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    }
+    foreach path [find_timing_paths -to [get_ports {out_data* out_valid in_credit}] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    }
+
+    global_route -start_incremental
+    set moved 0
+    foreach name [lsort -unique $registers] {
+        set inst [$block findInst $name]
+        lassign [cell_center $inst] x y
+        if {$x >= $spine_x - 10} {
+            continue
+        }
+        set new_x [expr {round(($spine_x + 1.0 + $x / $spine_x * 18.0) / 0.054) * 0.054}]
+        set new_y [expr {round(($y - 0.135) / 0.27) * 0.27}]
+        $inst setLocation [ord::microns_to_dbu $new_x] [ord::microns_to_dbu $new_y]
+        puts [format "Port register %s: moved from (%.1f, %.1f) to (%.1f, %.1f) um" $name $x $y $new_x $new_y]
+        incr moved
+    }
+
+    # VDD straps inside the spine bound the strips
+    set vdd_x {}
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                set center [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                if {$center > $spine_x && $center < $spine_end} {
+                    lappend vdd_x $center
+                }
+            }
+        }
+    }
+    set vdd_x [lsort -real -unique $vdd_x]
+    set west_strap [lindex $vdd_x 0]
+    set east_strap [lindex $vdd_x end]
+    set shifted 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUFx(\d+)} $master -> drive] || $drive < 12} {
+            continue
+        }
+        set out [$inst findITerm Y]
+        if {[$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        lassign [cell_center $inst] x y
+        set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+        if {$x > $spine_x && $x < $west_strap} {
+            set new_x [expr {$west_strap + 0.5}]
+        } elseif {$x > $east_strap && $x < $spine_end} {
+            set new_x [expr {$east_strap - 0.5 - $width}]
+        } else {
+            continue
+        }
+        lassign [$inst getLocation] lx ly
+        $inst setLocation [ord::microns_to_dbu [expr {round($new_x / 0.054) * 0.054}]] $ly
+        puts [format "Clock buffer %s (%s): moved from x %.1f to %.1f um" [$inst getName] $master $x $new_x]
+        incr shifted
+    }
+    detailed_placement
+    global_route -end_incremental
+    puts "Port registers moved into the spine: $moved; clock buffers moved off the edge strips: $shifted"
 }
 
 # The link's port registers must clock within 35.7 ps of the mean arrival of
@@ -117,6 +213,13 @@ if {$round eq "port_clocks"} {
             $name [expr {[dict get $latency $clock_pin] - $mean}] [$leaf_net getName] [$parent_net getName] $distance]
         $iterm disconnect
         $iterm connect $parent_net
+        # A leaf buffer left without loads goes, so that no clock buffer
+        # toggles into a bare wire.
+        if {[llength [$leaf_net getITerms]] == 1} {
+            puts "Leaf buffer [$leaf_buffer getName] removed with its last load"
+            odb::dbInst_destroy $leaf_buffer
+            odb::dbNet_destroy $leaf_net
+        }
         # A register far from that net's driver gets a buffer of its own
         # beside it, so that the long wire doesn't break the clock slew limit.
         if {$distance > 60} {
