@@ -575,6 +575,11 @@ outline). The M9 straps end 2.6 um beyond their net's outermost bump rows,
 and those rows keep only the points within that reach. Chip integration
 lands the bumps on these pads.
 
+The spine's rows run about 8 um west of its first VDD stack and about 9 um
+east of its last, and those strips are fed along the rails from one side. A
+clock buffer of drive 12 or more there drew the top's worst drop (2.10 %), so
+the layout moves such buffers beside the nearest VDD strap inside the spine.
+
 Static drop is held to 3 % at 1.25 times full-load power, shared as 0.5 % in a
 partition and 1.9 % in the top at full load. Full load is a sustained batch on
 all six partitions. For the drop the macros count the power below, and a
@@ -624,7 +629,10 @@ measure). Timing across the partition edge uses the partition's own clock
 latency from its views. Delaying the spine's trees by four or five buffers to
 match the partitions added 10,000 to 14,000 hold buffers in trial builds, and
 is not done. The link and scan port registers clock within 35.7 ps of the
-mean of the top's registers, which the port budgets count from.
+mean of the top's registers, which the port budgets count from. A link port
+register that placement leaves more than 10 um west of the spine is moved
+into the spine's west band on the routed layout, and a port register that
+clocks more than 20 ps after the mean takes its clock one level up the tree.
 
 ==========================
 10  Sizes and margins

@@ -15,3 +15,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilizati
 014_spine_tree,ntt_top,5_route,3.0,0.0,5.6,0,0,7602.4,61218,0.8272,0.2323,"spine tree from the trunk centre, clock port buffers, sign-off-mode repair rounds with link hold cells"
 015_denser_grid,ntt_top,5_route,-118.9,-26081.1,1.4,0,0,8033.8,66954,0.8295,0.156,"trial top grid with M8 pairs at a third of the bump pitch and added M7 straps; drop met, setup lost; set aside"
 016_link_registers_in_spine,ntt_top,5_route,12.7,0.0,7.5,0,0,6887.7,52746,0.8235,0.2006,"link port registers in the spine, M8 pairs at a third of the bump pitch, V6 cut pitch, free tree two buffers, port clock and slow shift rounds; whole sign-off open on VDD drop, one port register and the kit pins"
+017_spine_moves,ntt_top,5_route,-10.6,-19.6,5.1,0,0,6884.4,52694,0.8235,0.2004,"figures of the routing session before its repair rounds (sign-off after them: setup +12.8 ps, hold +2.1 ps, 52,744 cells); link port register far west of the spine and large clock buffers off the spine's edge strips moved on the routed top; whole sign-off open only on the kit-pin M4 width markers"

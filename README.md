@@ -11,48 +11,46 @@ about 11.2 million cycles with batches of 16 or more.
 ![Routed top: six partitions beside the spine](doc/ntt_top_layout.png)
 
 **The design is not signed off.** The partition passes its whole sign-off
-(SIGNOFF PASS, run 016). The top's whole sign-off (run 016) is SIGNOFF
-OPEN (26 checks passed; open: ir, drc, clocks): every failure is on the pending list, and three remain besides the locked
-cell counts: the static VDD drop at the spine's west edge (2.10 % against
-1.9 %), the port skew of one link register (48.6 ps against 35.7 ps), and
-the M4 width markers that the sign-off draws on the kit's SRAM abstracts,
-which the project takes to be a tool matter. Flat timing across both
-levels, the project's own check, also misses on port paths. RTL freeze is
-declared (section below).
+(SIGNOFF PASS, run 017). The top's whole sign-off (run 017) is SIGNOFF
+OPEN (29 checks passed; open: drc): its only failure is the M4 width
+markers that the sign-off draws on the kit's SRAM abstracts, which the
+project takes to be a tool matter and lists as pending. Flat timing across
+both levels, the project's own check, misses on link port paths, and a
+release run's mutant bar is not met by the design's own bench (both
+listed below). RTL freeze is declared (section below).
 
 ## Targets and measured results
 
-The figures come from commit 86bd734 (layout scripts and RTL as built; the
-README and records followed; the partition's sign-off ran at afe4696, whose
-partition sources, scripts and layout are the same) and the runs named in
-the last column (records in `runs/`): partition and top run 016. "Sign-off" is the `signoff` command;
+The figures come from commit ffb14f4 (layout scripts, RTL and bench as
+built and judged; the README and records followed) and the runs named in
+the last column (records in `runs/`): partition and top run 017. "Sign-off" is the `signoff` command;
 the other figures come from the project's own scripts under `scripts/`
 (`make measure` on the same layouts).
 
 | Target | Specification | Measured | Run or source |
 |---|---|---|---|
 | Throughput, 2^24 points | at most 11,300,000 cycles | 11,184,811 | bench run `test=workload` (sign-off bench) |
-| Setup at SS, 714 ps, 5 % OCV | slack >= 0 | partition +3.6 ps; top +13.0 ps | sign-off slack, run 016 |
-| Hold at FF | slack >= 0 | partition +6.4 ps; top +2.9 ps (shift), +12.7 ps (func) | sign-off slack, run 016 |
-| Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints and met at every corner and mode | sign-off sdc and slack, run 016 |
-| Port register skew | within 35.7 ps of the mean | 776 of 777 registers within; the input link's credit register 48.6 ps late at SS | sign-off clocks, run 016 |
-| Clock insertion, flat | at most 640 ps | 549 ps (partition alone 238 ps of its 290) | `scripts/clock_tree.tcl`, run 016 |
-| Clock skew, flat | at most 120 ps | 114 ps (the spine's registers clock about 165 ps before the partitions') | same |
-| Idle power | at most 15 % of full load | 1.8 % | `scripts/power_ratio.py`, run 016 |
+| Setup at SS, 714 ps, 5 % OCV | slack >= 0 | partition +3.6 ps; top +12.8 ps | sign-off slack, run 017 |
+| Hold at FF | slack >= 0 | partition +6.4 ps; top +2.1 ps (shift), +10.1 ps (func) | sign-off slack, run 017 |
+| Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints and met at every corner and mode | sign-off sdc and slack, run 017 |
+| Port register skew | within 35.7 ps of the mean | all 777 within; worst 25.4 ps at SS | sign-off clocks, run 017 |
+| Clock insertion, flat | at most 640 ps | 549 ps (partition alone 238 ps of its 290) | `scripts/clock_tree.tcl`, run 017 |
+| Clock skew, flat | at most 120 ps | 117 ps (the spine's registers clock about 165 ps before the partitions') | same |
+| Idle power | at most 15 % of full load | 1.8 % | `scripts/power_ratio.py`, run 017 |
 | Three partitions busy | at most 60 % of full load | 48.4 % | same |
 | Flops behind clock gates | at least 92 % | 96.1 % of 50,094 | `scripts/gate_share.py`, same layouts |
 | SRAM enabled while idle | never | never in any bench run; checked at the macro pins by the bench with probes | sign-off bench and extra bench |
-| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 2.10 % VDD, 1.13 % VSS, with the partitions at their own power | sign-off ir, run 016 |
-| SLVT share | at most 28 % of cells | 14.5 % | `scripts/slvt_share.py`, run 016 |
-| BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, run 016 |
-| Partition utilization | 62 % | 59.5 % | sign-off placement, run 016 |
-| Placed cells | about 336,000 | 326,814 (6 x 45,678 + 52,746) | run 016 |
-| Router DRC / LVS | clean | 0 router violations and LVS pass at both levels | sign-off routing, lvs, run 016 |
-| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows, and on 108 more in two other draws; top: only the 1,081 M4 width markers on the kit's SRAM pins | sign-off drc, run 016 |
+| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 1.57 % VDD, 1.16 % VSS, with the partitions at their own power | sign-off ir, run 017 |
+| SLVT share | at most 28 % of cells | 14.5 % | `scripts/slvt_share.py`, run 017 |
+| BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, run 017 |
+| Partition utilization | 62 % | 59.5 % | sign-off placement, run 017 |
+| Placed cells | about 336,000 | 326,812 (6 x 45,678 + 52,744) | run 017 |
+| Router DRC / LVS | clean | 0 router violations and LVS pass at both levels | sign-off routing, lvs, run 017 |
+| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (run 017), and on 108 more in two other draws (run 016); top, 394 of 1,968 windows: only the 1,081 M4 width markers on the kit's SRAM pins | sign-off drc, run 017 |
 | Coverage | 90 % lines and branches | passes at both levels | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | partition 26 / 19; top 28 / 17 with the macro-pin extra bench, 25 of 30 by the design's own bench | sign-off mutants, run 016 |
-| Equivalence of final netlists | proved | both levels proved | sign-off equiv, run 016 |
-| Flat timing across both levels | slack >= 0 | setup -70.9 ps at SS and hold -8.0 ps at FF on link port paths, against a partition register as the budgets' reference; internal paths met | `scripts/flat_timing.tcl`, run 016 |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, run 017 |
+| Equivalence of final netlists | proved | both levels proved | sign-off equiv, run 017 |
+| Flat timing across both levels | slack >= 0 | setup -70.9 ps at SS and hold -7.7 ps at FF on link port paths, against a partition register as the budgets' reference; internal paths met | `scripts/flat_timing.tcl`, run 017 |
 | Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh` |
 
 ## Closed and open
@@ -70,51 +68,44 @@ Closed in this state of the design:
 - The testbench: twelve runs, all passing in both simulators, with the stated
   throughput, and the same runs as an extra bench with probes bound into the
   macro models.
-- Partition layout to GDS: whole sign-off passes (run 016).
+- Partition layout to GDS: whole sign-off passes (run 017).
 - Top layout from a clean build with the link registers in the spine, as the
-  specification places them: setup, hold and port budgets met in every mode
-  and corner, routed with no router violation, LVS, equivalence and
-  gate-level runs passing, and a rule deck clean but for the kit's pins
-  (run 016). The V6 spacing of the top grid (cut pitch 78 nm) and the M4
-  spacing beside the SRAMs' pin ends (supply vias moved 3 nm at the final
-  stage) are closed.
+  specification places them: setup, hold, port budgets and port skew met in
+  every mode and corner, static drop within its share on both nets, routed
+  with no router violation, LVS, equivalence and gate-level runs passing,
+  and a rule deck clean but for the kit's pins (run 017). A placement round
+  on the routed top moves the one link register that placement leaves far
+  west of the spine into it, and the spine's large clock buffers off the
+  edge strips that the rails feed from one side.
 
-Open, each listed in `signoff/pending` with its figure unless said otherwise:
+Open, each listed in `signoff/pending` with its figure:
 
-- The top's static VDD drop is 2.10 % against its 1.9 % share, at a large
-  clock buffer on the spine's west edge: the spine's rows start 8 um west of
-  their first VDD via stack and are fed along the rails from one side. A
-  VDD M7 strap at that edge took 0.16 % off on an earlier placement
-  (run 015), but any change of the grid moves placement and timing, so it
-  waits for a run of its own. VSS meets its share.
-- The input link's credit register clocks 48.6 ps after the top registers'
-  mean at SS (35.7 ps allowed). Placement left it 160 um west of the spine,
-  where the port clock round's buffer takes only 7 ps off its clock. Holding
-  every link register in the spine through placement moved the rest of the
-  layout, which then missed setup by 58.5 ps (run 016); moving that one
-  register by an ECO on the routed layout is the next step.
-- Tool: the deck's M4 width markers (M4.W.3, 1,081 in run 016, again with
-  sign-off 1.6d) all lie on the M4 supply pins of the kit's fakeram and
+- Tool: the deck's M4 width markers (M4.W.3, 1,081 in runs 016 and 017,
+  with sign-off 1.6d) all lie on the M4 supply pins of the kit's fakeram and
   fakeregfile abstracts, 96 nm tall, which the sign-off takes as the layout
   of those black boxes. The project's own check `make kit-pin-markers`
   (`scripts/kit_pin_markers.py`) stands in: it reads the sign-off's rule
   reports and passes only if every marker of the rule lies on those pins.
 - Flat timing across both levels (own check) misses by 70.9 ps of setup and
-  8.0 ps of hold on link port paths. The flat run takes the port budgets from
+  7.7 ps of hold on link port paths. The flat run takes the port budgets from
   the register nearest the mean of all 50,000 registers, a partition register
   that clocks about 165 ps after the spine's port registers; the sign-off
   takes them from the top's registers, where they pass. Internal paths meet
   in the flat run.
-- Mutants: the sign-off counts the macro-pin bench as an extra bench, which a
-  release run leaves out. By the design's own bench the top catches 25 of 30
-  mutants (83.3 %, against 85 %). The three that only the extra bench catches
-  (a tile bank enabled while idle, BIST writes in its read cycles, partition
-  gates held open) show only at the macro pins, which the sign-off bars the
-  design's own bench from reaching. This is not a pending row, because the
-  check passes as configured. The two survivors (stage two's read start and
-  the ingress lane pair) need states that no run reached.
+- Mutants at a release: the sign-off counts the macro-pin bench as an extra
+  bench, which a release run leaves out. By the design's own bench the top
+  catches 25 of 30 mutants (83.3 %, against 26) and 16 of 20 in control
+  logic. The three that only the extra bench catches (a tile bank enabled
+  while idle, BIST writes in its read cycles, partition gates held open)
+  change only macro pins or clock-gate enables, which the design's own bench
+  may not reach. The two survivors differ in no state that a legal input
+  reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
+  half only after reading group 0) and the ingress lane pair (the fill
+  counter is 0 at every column start). The regular run passes.
 - Write-back starvation with one partition and sparse input (review case N9)
-  costs one cycle in a few 8-column windows.
+  costs one cycle in a few 8-column windows in the partition testbench's
+  sweep; the top's single run now checks the rate of a sparse-input job over
+  78 columns, which meets it.
 - The locked planned cell counts are twice the specification's estimates.
 
 ## RTL freeze
