@@ -171,8 +171,9 @@ N8    The read issue that frees a mid-transpose half    lesser    Issue is the e
       the text worded a free half differently.
 N9    One partition with 35 % empty ingress slots:      lesser    Open. Write-back keeps the lowest bank      partition testbench run sweep with
       write-back of one column took 133 cycles instead            priority. Letting it outrank stage-one      +gap=35 (not among the committed
-      of 111 to 115, stage two started 7 cycles late              loads when it falls behind, or writing      runs); listed as an open item
-      and one 8-column window took 513 cycles. The                pairs out of order, would close it.
-      average stays at or under 63.98 cycles a column.
+      of 111 to 115, stage two started 7 cycles late              loads when it falls behind, or writing      runs); listed as an open item.
+      and one 8-column window took 513 cycles. The                pairs out of order, would close it.         Bench run test=single checks the
+      average stays at or under 63.98 cycles a column.                                                        average rate of such a job over 78
+                                                                                                              columns.
 ====  ================================================  ========  ==========================================  ==================================
 

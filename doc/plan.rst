@@ -577,8 +577,9 @@ lands the bumps on these pads.
 
 The spine's rows run about 8 um west of its first VDD stack and about 9 um
 east of its last, and those strips are fed along the rails from one side. A
-clock buffer of drive 12 or more there drew the top's worst drop (2.10 %), so
-the layout moves such buffers beside the nearest VDD strap inside the spine.
+clock buffer of drive 12 or more there drew the top's worst drop (2.10 % in
+run 016), so the layout moves such buffers beside the nearest VDD strap
+inside the spine.
 
 Static drop is held to 3 % at 1.25 times full-load power, shared as 0.5 % in a
 partition and 1.9 % in the top at full load. Full load is a sustained batch on

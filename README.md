@@ -145,8 +145,8 @@ which judges every level. The test command, which CI runs, is:
 It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check and the routed-layout checks, and fails on anything that
-`signoff/pending` does not list. On a clean checkout of commit a965059 with an
-empty HOME it passed all 15 steps in 30 minutes on this machine, and rebuilt
+`signoff/pending` does not list. On a clean checkout of commit 5e8b969 with an
+empty HOME it passed all 15 steps in 22 minutes on this machine, and rebuilt
 both levels' final DEF identical to the layouts judged above. Other targets:
 
 | Target | Does |
