@@ -50,7 +50,7 @@ the other figures come from the project's own scripts under `scripts/`
 | Coverage | 90 % lines and branches | passes at both levels | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, run 017 |
 | Equivalence of final netlists | proved | both levels proved | sign-off equiv, run 017 |
-| Flat timing across both levels | slack >= 0 | setup -70.9 ps at SS and hold -7.7 ps at FF on link port paths, against a partition register as the budgets' reference; internal paths met | `scripts/flat_timing.tcl`, run 017 |
+| Flat timing across both levels | slack >= 0 | setup -70.9 ps at SS and hold -7.7 ps at FF on port paths (link and scan), against a partition register as the budgets' reference; internal paths met | `scripts/flat_timing.tcl`, run 017 |
 | Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh` |
 
 ## Closed and open
@@ -87,11 +87,13 @@ Open, each listed in `signoff/pending` with its figure:
   (`scripts/kit_pin_markers.py`) stands in: it reads the sign-off's rule
   reports and passes only if every marker of the rule lies on those pins.
 - Flat timing across both levels (own check) misses by 70.9 ps of setup and
-  7.7 ps of hold on link port paths. The flat run takes the port budgets from
-  the register nearest the mean of all 50,000 registers, a partition register
-  that clocks about 165 ps after the spine's port registers; the sign-off
-  takes them from the top's registers, where they pass. Internal paths meet
-  in the flat run.
+  7.7 ps of hold on port paths (link and scan). The flat run takes the port
+  budgets from the register nearest the mean of all 50,000 registers, a
+  partition register that clocks about 165 ps after the spine's port
+  registers; the sign-off takes them from the top's registers, where they
+  pass. Internal paths meet in the flat run. The specification's plan to
+  delay the spine's trees to the partitions' latency, which would close
+  this, added 10,000 to 14,000 hold buffers in trial builds (run 016).
 - Mutants at a release: the sign-off counts the macro-pin bench as an extra
   bench, which a release run leaves out. By the design's own bench the top
   catches 25 of 30 mutants (83.3 %, against 26) and 16 of 20 in control
