@@ -627,9 +627,10 @@ delay buffers later, so that with the link registers in the spine the
 spine's registers clock about 165 ps before the partitions' registers at the
 slow corner, within the skew limit (114 ps over all sinks in the flat
 measure). Timing across the partition edge uses the partition's own clock
-latency from its views. Delaying the spine's trees by four or five buffers to
-match the partitions added 10,000 to 14,000 hold buffers in trial builds, and
-is not done. The link and scan port registers clock within 35.7 ps of the
+latency from its views. Delaying the spine's trees by two to five buffers
+toward the partitions added 9,000 to 14,000 hold buffers in trial builds,
+and two buffers, which met flat timing, missed hold in shift, so it is not
+done. The link and scan port registers clock within 35.7 ps of the
 mean of the top's registers, which the port budgets count from. A link port
 register that placement leaves more than 10 um west of the spine is moved
 into the spine's west band on the routed layout, and a port register that

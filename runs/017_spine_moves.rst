@@ -61,6 +61,33 @@ the spine's west edge                            aside
 The new build shows again how far the top's timing moves with its placement
 (run 016, section 3), so the fix stays on the routed layout of run 016.
 
+Two more trials delayed the spine's trees, from the same placement, to bring
+the spine's port registers nearer the mean of all registers, from which the
+own flat check counts the port budgets. Each delay stage is a BUFx2 of
+about 38 ps at SS ahead of both spine trees.
+
+================================================ ===========================================
+Trial                                            Result
+================================================ ===========================================
+Spine trees behind three delay stages            flat setup -28.8 ps at SS on link outputs
+                                                 (inputs now pass); 18,080 hold buffers
+                                                 against 7,274; set aside
+Spine trees behind two delay stages              flat timing passes in every mode and
+                                                 corner (setup +2.0 ps at SS); sign-off hold
+                                                 -12.5 ps at FF in shift on 6 paths from the
+                                                 APB registers to the sequencer; 16,574 hold
+                                                 buffers; set aside
+================================================ ===========================================
+
+The hold buffers that the delay adds sit on paths between spine registers
+and from the partitions into the spine (link_tx row data, the twiddle
+generator's multiplier, the sequencer's root table). Read from these
+builds, the link input and output budgets leave the spine's port registers
+a window of roughly 15 ps against the mean of all registers in the flat
+check, which two stages hit with 2 ps to spare. The trials' drop, clock
+and whole sign-off checks were not run, except the slack and power checks
+of the two-stage build.
+
 4 Sign-off
 ==========
 
@@ -126,7 +153,10 @@ flat misses are the link port paths of run 016, unchanged.
 ======
 
 - The deck's M4 width markers on the kit's SRAM pins (tool row).
-- Flat timing on link port paths, for the reason given in run 016.
+- Flat timing on link port paths, for the reason given in run 016. Of the
+  three attempts to delay the spine's trees (four or five stages in run 016,
+  three and two stages here), two stages met the flat check but broke the
+  top's hold in shift, and each added 9,000 to 14,000 hold buffers.
 - At a release, which leaves the macro-pin bench out, the top's bench
   catches 25 of the 30 drawn mutants against 26. Of the five survivors,
   three change only macro pins or partition clock-gate enables, which the

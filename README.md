@@ -92,8 +92,11 @@ Open, each listed in `signoff/pending` with its figure:
   partition register that clocks about 165 ps after the spine's port
   registers; the sign-off takes them from the top's registers, where they
   pass. Internal paths meet in the flat run. The specification's plan to
-  delay the spine's trees to the partitions' latency, which would close
-  this, added 10,000 to 14,000 hold buffers in trial builds (run 016).
+  delay the spine's trees toward the partitions' latency was tried three
+  times: two delay stages met the flat check (+2.0 ps) but missed the top's
+  hold by 12.5 ps at FF in shift, three stages moved the miss to the link
+  outputs (-28.8 ps), and four or five stages were stopped at 10,000 to
+  14,000 added hold buffers (runs 016 and 017).
 - Mutants at a release: the sign-off counts the macro-pin bench as an extra
   bench, which a release run leaves out. By the design's own bench the top
   catches 25 of 30 mutants (83.3 %, against 26) and 16 of 20 in control
