@@ -15,7 +15,7 @@ about 11.2 million cycles with batches of 16 or more.
 OPEN (29 checks passed; open: drc): its only failure is the M4 width
 markers that the sign-off draws on the kit's SRAM abstracts, which the
 project takes to be a tool matter and lists as pending. Flat timing across
-both levels, the project's own check, misses on link port paths, and a
+both levels, the project's own check, misses on port paths, and a
 release run's mutant bar is not met by the design's own bench (both
 listed below). RTL freeze is declared (section below).
 
