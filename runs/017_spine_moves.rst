@@ -124,10 +124,10 @@ Setup at SS is +12.8 ps and hold at FF in shift +2.1 ps (run 016: +13.0 and
 (``u_link_rx.beat_valid``). The rule deck ran on 394 of 1,968 windows, and
 its only judged markers are the 1,081 M4 width markers of run 016 on the
 kit's SRAM pins; ``make kit-pin-markers`` passed again (all 1,466 marker
-edges on the kit's macro supply pins). A second draw of 394 windows
-(``--only drc --seed 1``) found again only M4.W.3 markers (1,591), and the
-same script passed on that run's reports (all 2,024 marker edges on the
-kit's macro supply pins). The drop is 1.57 % on VDD (11.0 mV at (225.45, 295.11) um, the
+edges on the kit's macro supply pins). Two more draws of 394 windows each
+(``--only drc --seed 1`` and ``--seed 2``) found again only M4.W.3 markers
+(1,591 and 633), and the same script passed on those runs' reports (all
+2,024 and 904 marker edges on the kit's macro supply pins). The drop is 1.57 % on VDD (11.0 mV at (225.45, 295.11) um, the
 spine's east edge) and 1.16 % on VSS.
 
 5 Own checks

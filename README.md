@@ -46,7 +46,7 @@ the other figures come from the project's own scripts under `scripts/`
 | Partition utilization | 62 % | 59.5 % | sign-off placement, run 017 |
 | Placed cells | about 336,000 | 326,812 (6 x 45,678 + 52,744) | run 017 |
 | Router DRC / LVS | clean | 0 router violations and LVS pass at both levels | sign-off routing, lvs, run 017 |
-| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (run 017), and on 108 more in two other draws (run 016); top, 394 of 1,968 windows and 394 more in a second draw: only M4 width markers on the kit's SRAM pins (1,081 and 1,591) | sign-off drc, run 017 |
+| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (run 017), and on 108 more in two other draws (run 016); top, three draws of 394 of 1,968 windows: only M4 width markers on the kit's SRAM pins (1,081, 1,591 and 633) | sign-off drc, run 017 |
 | Coverage | 90 % lines and branches | passes at both levels | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, run 017 |
 | Equivalence of final netlists | proved | both levels proved | sign-off equiv, run 017 |
