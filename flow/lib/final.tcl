@@ -16,6 +16,12 @@ source flow/lib/via_clearance.tcl
 # can't take it back
 clear_supply_vias M4 M5 0.042
 
+# M4 pads of the vias onto the macros' supply bars at an odd multiple of the
+# layer's minimum width; 11 nm of M4 enclosure of V4 in the rule deck
+if {[trim_bar_pads M4 M5 0.011] > 0} {
+    error "supply via pads on M4 left at an even multiple of the minimum width"
+}
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

@@ -132,3 +132,89 @@ proc clear_supply_vias {bottom top clearance} {
     puts "Supply vias $bottom-$top moved clear of macro signal pins: $moved, left: $stuck"
     return $stuck
 }
+
+# ----------------------------------------------------------------------------
+# Lower pads of the vias onto the macros' supply bars
+# ----------------------------------------------------------------------------
+# The grid generator gives a via the height of the bar that it lands on, and
+# the kit's SRAM bars are 96 nm tall on M4: four times the layer's minimum
+# width, which the rule deck bars for any M4 shape (M4.W.3: a vertical width
+# may not be an even multiple of the minimum width). Inside the block the bar
+# is the macro's own shape; where the block is a black box at the next level,
+# the via's pad stands alone in the layout and breaks the rule. Each such pad
+# is cut down by one minimum width at its top, so that it keeps the bar's
+# lower edge (on the layer's grid) and lies inside the bar, and it must still
+# enclose its cuts by the given margin; the cuts and their places stay.
+
+proc trim_bar_pads {bottom top enclosure} {
+    set block  [ord::get_db_block]
+    set layer  [[ord::get_db_tech] findLayer $bottom]
+    set width  [$layer getWidth]
+    set margin [ord::microns_to_dbu $enclosure]
+    set bars   [macro_signal_pins $bottom 1]
+    array set trimmed_via {}
+    set trimmed 0
+    set left    0
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[[$via getBottomLayer] getName] ne $bottom || [[$via getTopLayer] getName] ne $top} {
+                    continue
+                }
+                lassign [pad_box $via 0 0 $bottom] px1 py1 px2 py2
+                set height [expr {$py2 - $py1}]
+                if {$height % $width != 0 || ($height / $width) % 2 != 0} {
+                    continue
+                }
+                lassign [$box getViaXY] x y
+                set on_bar 0
+                foreach bar $bars {
+                    lassign $bar bx1 by1 bx2 by2
+                    if {$x + $px1 >= $bx1 && $x + $px2 <= $bx2 && $y + $py1 >= $by1 && $y + $py2 <= $by2} {
+                        set on_bar 1
+                        break
+                    }
+                }
+                if {!$on_bar} {
+                    incr left
+                    puts "Supply via at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um keeps a $bottom pad [ord::dbu_to_microns $height] um tall: it lies on no macro supply bar"
+                    continue
+                }
+                set name [$via getName]
+                if {![info exists trimmed_via($name)]} {
+                    set new_top [expr {$py2 - $width}]
+                    set cut_top $py1
+                    foreach via_box [$via getBoxes] {
+                        set box_layer [$via_box getTechLayer]
+                        if {$box_layer ne "NULL" && [$box_layer getType] eq "CUT"} {
+                            set cut_top [expr {max($cut_top, [$via_box yMax])}]
+                        }
+                    }
+                    if {$new_top - $cut_top < $margin} {
+                        error "trim_bar_pads: via $name would enclose its cuts by [ord::dbu_to_microns [expr {$new_top - $cut_top}]] um"
+                    }
+                    set new [odb::dbVia_create $block ${name}_trim]
+                    foreach via_box [$via getBoxes] {
+                        set box_layer [$via_box getTechLayer]
+                        set y2 [$via_box yMax]
+                        if {[$box_layer getName] eq $bottom} {
+                            set y2 $new_top
+                        }
+                        odb::dbBox_create $new $box_layer [$via_box xMin] [$via_box yMin] [$via_box xMax] $y2
+                    }
+                    set trimmed_via($name) $new
+                }
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $trimmed_via($name) $x $y STRIPE
+                incr trimmed
+            }
+        }
+    }
+    puts "Supply via pads on macro bars trimmed to an odd multiple of the $bottom width: $trimmed, left: $left"
+    return $left
+}
