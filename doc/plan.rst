@@ -567,6 +567,13 @@ has M1 and M2 rails, M5 straps and M6 straps. Its supply pins are the M6 strap
 sections where the top's M7 straps cross, so the partition's own analysis
 includes the drop along M6.
 
+The partition's M5 straps reach each SRAM and register file through vias
+onto the macro's M4 supply bars, which are 96 nm tall. The via's M4 pad is
+72 nm tall, on the bar's lower edge: an M4 shape may not be an even multiple
+of the layer's 24 nm minimum width, and where the partition is a black box
+at the next level, the pad stands alone in the layout. Vias beside a macro's
+signal pin move along their strap until their pad is 42 nm from the pin.
+
 Each bump lands on a 16 um square pad on M9, and only bumps whose whole pad
 lies on the die are used. A pad covers 16 um of the pair of M9 straps under
 it, so the drop analysis feeds each net at points 2 um apart along both

@@ -16,3 +16,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilizati
 015_denser_grid,ntt_top,5_route,-118.9,-26081.1,1.4,0,0,8033.8,66954,0.8295,0.156,"trial top grid with M8 pairs at a third of the bump pitch and added M7 straps; drop met, setup lost; set aside"
 016_link_registers_in_spine,ntt_top,5_route,12.7,0.0,7.5,0,0,6887.7,52746,0.8235,0.2006,"link port registers in the spine, M8 pairs at a third of the bump pitch, V6 cut pitch, free tree two buffers, port clock and slow shift rounds; whole sign-off open on VDD drop, one port register and the kit pins"
 017_spine_moves,ntt_top,5_route,-10.6,-19.6,5.1,0,0,6884.4,52694,0.8235,0.2004,"figures of the routing session before its repair rounds (sign-off after them: setup +12.8 ps, hold +2.1 ps, 52,744 cells); link port register far west of the spine and large clock buffers off the spine's edge strips moved on the routed top; whole sign-off open only on the kit-pin M4 width markers"
+018_via_pads,ntt_top,6_final,12.8,0.0,2.1,0,0,6887.2,52744,0.8235,0.2004,"M4 pads of the partition's vias onto the SRAM supply bars cut from 96 to 72 nm in the partition's final stage; layout stages of run 017; whole sign-off passes at both levels (top 30 checks, partition 28)"

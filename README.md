@@ -10,46 +10,45 @@ about 11.2 million cycles with batches of 16 or more.
 
 ![Routed top: six partitions beside the spine](doc/ntt_top_layout.png)
 
-**The design is not signed off.** The partition passes its whole sign-off
-(SIGNOFF PASS, run 017). The top's whole sign-off (run 017) is SIGNOFF
-OPEN (29 checks passed; open: drc): its only failure is the M4 width
-markers that the sign-off draws on the kit's SRAM abstracts, which the
-project takes to be a tool matter and lists as pending. Flat timing across
-both levels, the project's own check, misses on port paths, and a
-release run's mutant bar is not met by the design's own bench (both
-listed below). RTL freeze is declared (section below).
+**Both levels pass their whole sign-off** (SIGNOFF PASS, run 018: the
+partition with 28 checks passed, the top with 30). Still open, and listed
+below: flat timing across both levels, the project's own check, misses on
+port paths, and a release run's mutant bar is not met by the design's own
+bench. RTL freeze is declared (section below).
 
 ## Targets and measured results
 
-The figures come from commit ffb14f4 (layout scripts, RTL and bench as
+The figures come from commit 840268c (layout scripts, RTL and bench as
 built and judged; the README and records followed) and the runs named in
-the last column (records in `runs/`): partition and top run 017. "Sign-off" is the `signoff` command;
+the last column (records in `runs/`): partition and top run 018, whose
+layout stages are those of run 017 but for the partition's final stage.
+"Sign-off" is the `signoff` command;
 the other figures come from the project's own scripts under `scripts/`
 (`make measure` on the same layouts).
 
 | Target | Specification | Measured | Run or source |
 |---|---|---|---|
 | Throughput, 2^24 points | at most 11,300,000 cycles | 11,184,811 | bench run `test=workload` (sign-off bench) |
-| Setup at SS, 714 ps, 5 % OCV | slack >= 0 | partition +3.6 ps; top +12.8 ps | sign-off slack, run 017 |
-| Hold at FF | slack >= 0 | partition +6.4 ps; top +2.1 ps (shift), +10.1 ps (func) | sign-off slack, run 017 |
-| Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints and met at every corner and mode | sign-off sdc and slack, run 017 |
-| Port register skew | within 35.7 ps of the mean | all 777 within; worst 25.4 ps at SS | sign-off clocks, run 017 |
+| Setup at SS, 714 ps, 5 % OCV | slack >= 0 | partition +3.6 ps; top +12.8 ps | sign-off slack, run 018 |
+| Hold at FF | slack >= 0 | partition +6.4 ps; top +2.1 ps (shift), +10.1 ps (func) | sign-off slack, run 018 |
+| Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints and met at every corner and mode | sign-off sdc and slack, run 018 |
+| Port register skew | within 35.7 ps of the mean | all 777 within; worst 25.4 ps at SS | sign-off clocks, run 018 |
 | Clock insertion, flat | at most 640 ps | 549 ps (partition alone 238 ps of its 290) | `scripts/clock_tree.tcl`, run 017 |
 | Clock skew, flat | at most 120 ps | 117 ps (the spine's registers clock about 165 ps before the partitions') | same |
 | Idle power | at most 15 % of full load | 1.8 % | `scripts/power_ratio.py`, run 017 |
 | Three partitions busy | at most 60 % of full load | 48.4 % | same |
 | Flops behind clock gates | at least 92 % | 96.1 % of 50,094 | `scripts/gate_share.py`, same layouts |
 | SRAM enabled while idle | never | never in any bench run; checked at the macro pins by the bench with probes | sign-off bench and extra bench |
-| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 1.57 % VDD, 1.16 % VSS, with the partitions at their own power | sign-off ir, run 017 |
+| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 1.57 % VDD, 1.16 % VSS, with the partitions at their own power | sign-off ir, run 018 |
 | SLVT share | at most 28 % of cells | 14.5 % | `scripts/slvt_share.py`, run 017 |
-| BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, run 017 |
-| Partition utilization | 62 % | 59.5 % | sign-off placement, run 017 |
+| BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, run 018 |
+| Partition utilization | 62 % | 59.5 % | sign-off placement, run 018 |
 | Placed cells | about 336,000 | 326,812 (6 x 45,678 + 52,744) | run 017 |
-| Router DRC / LVS | clean | 0 router violations and LVS pass at both levels | sign-off routing, lvs, run 017 |
-| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (run 017), and on 108 more in two other draws (run 016); top, three draws of 394 of 1,968 windows: only M4 width markers on the kit's SRAM pins (1,081, 1,591 and 633) | sign-off drc, run 017 |
+| Router DRC / LVS | clean | 0 router violations and LVS pass at both levels | sign-off routing, lvs, run 018 |
+| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (run 018), and on 108 more in two other draws (run 016); top pass on 394 of 1,968 windows in the default draw and in a second one (`--seed 1`); before run 018, three draws found 633 to 1,591 M4 width markers on the partition's via pads | sign-off drc, run 018 |
 | Coverage | 90 % lines and branches | passes at both levels | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, run 017 |
-| Equivalence of final netlists | proved | both levels proved | sign-off equiv, run 017 |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, run 018 |
+| Equivalence of final netlists | proved | both levels proved | sign-off equiv, run 018 |
 | Flat timing across both levels | slack >= 0 | setup -70.9 ps at SS and hold -7.7 ps at FF on port paths (link and scan), against a partition register as the budgets' reference; internal paths met | `scripts/flat_timing.tcl`, run 017 |
 | Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh` |
 
@@ -68,24 +67,21 @@ Closed in this state of the design:
 - The testbench: twelve runs, all passing in both simulators, with the stated
   throughput, and the same runs as an extra bench with probes bound into the
   macro models.
-- Partition layout to GDS: whole sign-off passes (run 017).
+- Partition layout to GDS: whole sign-off passes (run 018).
 - Top layout from a clean build with the link registers in the spine, as the
-  specification places them: setup, hold, port budgets and port skew met in
-  every mode and corner, static drop within its share on both nets, routed
-  with no router violation, LVS, equivalence and gate-level runs passing,
-  and a rule deck clean but for the kit's pins (run 017). A placement round
+  specification places them: whole sign-off passes (run 018), with setup,
+  hold, port budgets and port skew met in every mode and corner, static drop
+  within its share on both nets, no router violation, LVS, equivalence,
+  gate-level runs and the rule deck passing. The vias from the partition's
+  straps onto the SRAM supply bars have 72 nm M4 pads, since the 96 nm pads
+  that the grid generator draws broke the M4 width rule wherever the
+  partition stands as a block (run 018). A placement round
   on the routed top moves the one link register that placement leaves far
   west of the spine into it, and the spine's large clock buffers off the
   edge strips that the rails feed from one side.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Tool: the deck's M4 width markers (M4.W.3, 1,081 in runs 016 and 017,
-  with sign-off 1.6d) all lie on the M4 supply pins of the kit's fakeram and
-  fakeregfile abstracts, 96 nm tall, which the sign-off takes as the layout
-  of those black boxes. The project's own check `make kit-pin-markers`
-  (`scripts/kit_pin_markers.py`) stands in: it reads the sign-off's rule
-  reports and passes only if every marker of the rule lies on those pins.
 - Flat timing across both levels (own check) misses by 70.9 ps of setup and
   7.7 ps of hold on port paths (link and scan). The flat run takes the port
   budgets from the register nearest the mean of all 50,000 registers, a
@@ -159,6 +155,5 @@ both levels' final DEF identical to the layouts judged above. Other targets:
 | `make BLOCK=ntt_part all` | partition from RTL to GDS and views |
 | `make BLOCK=ntt_top all` | top (builds the partition views first) |
 | `make measure` | own checks: gate share, SLVT share, scan shift, clock tree, flat timing, power ratios |
-| `make kit-pin-markers` | own check that the top's M4 width markers lie on the kit's macro pins (after a sign-off run) |
 | `make signoff` | both levels rebuilt and judged by the sign-off command, then the own checks |
 | `python3 -m unittest discover -s model` | reference model tests |
