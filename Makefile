@@ -6,6 +6,7 @@ BLOCK   ?= ntt_part
 THREADS ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT       := $(FLOW_HOME)/platforms/asap7
 BUILD     ?= build/$(BLOCK)
 BLOCK_DIR := flow/$(BLOCK)
