@@ -23,6 +23,10 @@
 #               arrival the tester's budget counts from, so APB inputs can
 #               miss hold there. It comes last, so that the rounds before it
 #               stay as they were, and touches only paths that miss.
+#   link_trim   hold at the fast corner on the link inputs: where the
+#               general hold repair left a link input path far more hold
+#               than it needs, one of its hold cells goes, since each costs
+#               the path about 30 ps of setup at the slow corner.
 #
 # Sign-off gives a port path no common-path credit between the budget's
 # reference register and the register at the port, and read the link
@@ -36,7 +40,7 @@
 source flow/lib/common.tcl
 
 set round $::env(ECO_ROUND)
-lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast} shift_slow {shift slow} port_clocks {func slow} spine_moves {func slow}} $round] mode corner
+lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast} shift_slow {shift slow} port_clocks {func slow} spine_moves {func slow} link_trim {func fast}} $round] mode corner
 set ::env(SIGNOFF_MODE) $mode
 load_stage 5_route [list $corner]
 run_hook setup
@@ -55,12 +59,12 @@ report_worst_slack -min
 # inputs 200 ps late, and the budget's own early arrival comes back after.
 set link_inputs  [get_ports {in_data* in_valid out_credit}]
 set link_outside [at_mean_arrival [expr {$mode eq "shift" ? "tclk" : "clk"}]]
-if {$corner eq "fast"} {
+if {$corner eq "fast" && $round ne "link_trim"} {
     set_input_delay {*}$link_outside -min 200 $link_inputs
 }
 set setup_margin [expr {$round eq "func" ? 15 : 0}]
 set hold_margin  5
-if {$round ni {shift_slow port_clocks spine_moves}} {
+if {$round ni {shift_slow port_clocks spine_moves link_trim}} {
     run_hook eco
 }
 
@@ -259,10 +263,86 @@ if {$round eq "shift_slow"} {
             incr added
         }
     }
+    set_input_delay {*}$apb_outside -min 0 $apb_inputs
+
+    # Scan steps from the spine into the register file: in shift the APB
+    # tree clocks up to 330 ps after the spine's at SS, and the setup round
+    # may shorten these paths toward the 714 ps bound that func puts on the
+    # same scan inputs. Delay cells go at the scan input pin alone, which no
+    # functional path passes, until the step has 10 ps of hold.
+    set scan_steps 0
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+        set end [get_property $path endpoint]
+        if {[string match "u_apb_regs.*/SI" [get_full_name $end]]} {
+            lappend ends $end
+        }
+    }
+    foreach end $ends {
+        for {set step 0} {$step < 4} {incr step} {
+            set path [find_timing_paths -to $end -path_delay min -group_path_count 1]
+            if {$path eq {} || [get_property $path slack] >= 10} {
+                break
+            }
+            set slack [get_property $path slack]
+            set cell [expr {$slack < -30 ? "HB3xp67_ASAP7_75t_R" : ($slack < -15 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R")}]
+            insert_buffer -buffer_cell $cell -load_pins $end -buffer_name scan_step_hold
+            incr scan_steps
+        }
+    }
     detailed_placement
     global_route -end_incremental
-    puts "APB input delay cells: $added"
-    set_input_delay {*}$apb_outside -min 0 $apb_inputs
+    puts "APB input delay cells: $added; scan step delay cells: $scan_steps"
+    report_worst_slack -min
+}
+
+# The general hold repair ahead of these rounds gave some link input paths
+# two or three hold cells and 60 to 80 ps of hold at FF, where the paths
+# need none beyond the margin: the budget's arrival counts from the mean of
+# the spine's registers, near the register at the port. Each such cell
+# costs about 30 ps of setup at SS, which the link input budget leaves to
+# the path only when the spine's registers clock near the partitions'. A
+# path keeps at least 25 ps of hold at FF after its cell goes: the cell is
+# about 17 ps there, the shift round read the same paths within 3 ps, and
+# the slow and typical corners leave more. Only cells that the hold repair
+# or these rounds added are taken, one a path and round.
+if {$round eq "link_trim"} {
+    set trim_floor 25
+    set long [find_timing_paths -from $link_inputs -path_delay min \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_min [expr {$trim_floor + 20}]]
+    set trimmed {}
+    foreach path $long {
+        set slack [get_property $path slack]
+        set last_arrival {}
+        foreach point [get_property $path points] {
+            set pin     [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$last_arrival ne {} && [get_property $pin direction] eq "output"} {
+                set inst [get_cells -of_objects $pin]
+                set name [get_property $inst full_name]
+                set delay [expr {$arrival - $last_arrival}]
+                if {[string match "HB*" [get_property $inst ref_name]] &&
+                    ([string match "hold*" $name] || [string match "link_hold*" $name]) &&
+                    $slack - $delay >= $trim_floor && $name ni $trimmed} {
+                    lappend trimmed $name
+                    break
+                }
+            }
+            set last_arrival $arrival
+        }
+    }
+    foreach name $trimmed {
+        if {[llength [get_cells $name]] != 1} {
+            error "link_trim: no single cell $name"
+        }
+    }
+    if {[llength $trimmed] > 0} {
+        global_route -start_incremental
+        remove_buffers {*}$trimmed
+        detailed_placement
+        global_route -end_incremental
+    }
+    puts "Link input hold cells removed: [llength $trimmed]"
     report_worst_slack -min
 }
 
