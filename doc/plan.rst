@@ -629,16 +629,23 @@ Total                                           640 ps
 
 The farthest partition pin is about 340 um of trunk from the port. The gates
 at the trunk ends keep the shared path long, so OCV adds little skew. The
-spine's gated tree starts at the trunk centre and its free registers two
-delay buffers later, so that with the link registers in the spine the
-spine's registers clock about 165 ps before the partitions' registers at the
-slow corner, within the skew limit (114 ps over all sinks in the flat
-measure). Timing across the partition edge uses the partition's own clock
-latency from its views. Delaying the spine's trees by two to five buffers
-toward the partitions added 9,000 to 14,000 hold buffers in trial builds,
-and two buffers, which met flat timing, missed hold in shift, so it is not
-done. The link and scan port registers clock within 35.7 ps of the
-mean of the top's registers, which the port budgets count from. A link port
+spine's gated tree starts two delay buffers after the trunk centre and its
+free registers two delay buffers later still, so that the spine's registers,
+which hold both links, clock within about 70 ps of the partitions' registers
+at the slow corner (66.5 ps of skew over all sinks in the flat measure). The
+link budgets count from the mean of the top's registers at the top and from
+the mean of all registers across both levels, so the nearer the spine's
+registers clock to the partitions', the less the two readings differ. Three
+to five delay buffers added 10,000 to 18,000 hold buffers in trial builds.
+The APB tree starts behind six delay cells, the last of which matches the
+spine's two buffers at the fast corner, so that the scan steps between the
+register file and the sequencer, which both trees clock in shift, keep
+their hold. Timing across the partition edge uses the partition's own clock
+latency from its views. The link and scan port registers clock within
+35.7 ps of the mean of the top's registers, which the port budgets count
+from. On the routed layout, one hold cell goes from each link input path
+that the general hold repair left with 45 ps of hold or more at the fast
+corner, since each costs the path about 30 ps of setup at the slow corner. A link port
 register that placement leaves more than 10 um west of the spine is moved
 into the spine's west band on the routed layout, and a port register that
 clocks more than 20 ps after the mean takes its clock one level up the tree.
