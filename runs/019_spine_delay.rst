@@ -85,6 +85,19 @@ GDS and sign-off report of run 018, and with ``--record``, which renews
    SIGNOFF PASS ntt_top: 29 passed; not applicable: frozen, antenna,
    rebuilt, faults, record
 
+A second whole run at commit bf409dc, without ``--record``, passed the
+record check against the renewed file as well:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS ntt_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+The rule deck alone passed on another draw of 394 windows
+(``--only drc --seed 1``), as it had on three draws of run 018's layout.
+
 Setup at SS is +10.1 ps in func, on the link input path from in_data[372]
 (run 018: +12.8 ps), and +30.2 ps between registers. Hold at FF is +16.4 ps
 in func and +1.1 ps in shift (run 018: +10.1 and +2.1). The worst link port
