@@ -108,8 +108,8 @@ register clocks 20.0 ps from the mean at SS (run 018: 25.4). The drop is
 
 A first whole run of this build (in the trial's own folder) passed every
 check but ``record``: the cell area, 7,324.7 um2, lies more than 2 % from
-the 6,887.6 um2 recorded in ``runs/signoff.csv``. The run above is the
-second.
+the 6,887.6 um2 recorded in ``runs/signoff.csv``. The two runs above came
+after it.
 
 5 Own checks
 ============
