@@ -27,6 +27,10 @@
 #               general hold repair left a link input path far more hold
 #               than it needs, one of its hold cells goes, since each costs
 #               the path about 30 ps of setup at the slow corner.
+#   shift_steps hold at the fast corner in shift on the scan steps from the
+#               register file into the spine, which cross from the APB tree
+#               to the spine's tree. It comes last for the same reason as
+#               shift_slow.
 #
 # Sign-off gives a port path no common-path credit between the budget's
 # reference register and the register at the port, and read the link
@@ -40,7 +44,7 @@
 source flow/lib/common.tcl
 
 set round $::env(ECO_ROUND)
-lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast} shift_slow {shift slow} port_clocks {func slow} spine_moves {func slow} link_trim {func fast}} $round] mode corner
+lassign [dict get {func {func slow} func_fast {func fast} shift {shift fast} shift_slow {shift slow} shift_steps {shift fast} port_clocks {func slow} spine_moves {func slow} link_trim {func fast}} $round] mode corner
 set ::env(SIGNOFF_MODE) $mode
 load_stage 5_route [list $corner]
 run_hook setup
@@ -64,7 +68,7 @@ if {$corner eq "fast" && $round ne "link_trim"} {
 }
 set setup_margin [expr {$round eq "func" ? 15 : 0}]
 set hold_margin  5
-if {$round ni {shift_slow port_clocks spine_moves link_trim}} {
+if {$round ni {shift_slow shift_steps port_clocks spine_moves link_trim}} {
     run_hook eco
 }
 
@@ -346,7 +350,43 @@ if {$round eq "link_trim"} {
     report_worst_slack -min
 }
 
-if {$corner eq "fast"} {
+# Scan steps from the register file into the spine: the launch comes down
+# the APB tree's delay chain and the capture down the spine's trunk, which
+# share only the clock port. Sign-off read the capture 17 ps later than this
+# session at FF (the trunk's long wires; 366 against 349 ps in run 019) and
+# left the worst step 1.1 ps of hold. Delay cells go at the scan input pin
+# alone, which no functional path passes, until each such step has 30 ps
+# here.
+if {$round eq "shift_steps"} {
+    set step_margin 30
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $step_margin] {
+        set end   [get_full_name [get_property $path endpoint]]
+        set start [get_full_name [get_property $path startpoint]]
+        if {[string match "*/SI" $end] && ![string match "u_apb_regs.*" $end] && [string match "u_apb_regs.*" $start]} {
+            lappend ends $end
+        }
+    }
+    global_route -start_incremental
+    set scan_steps 0
+    foreach end $ends {
+        for {set step 0} {$step < 4} {incr step} {
+            set path [find_timing_paths -to [get_pins $end] -path_delay min -group_path_count 1]
+            if {$path eq {} || [get_property $path slack] >= $step_margin} {
+                break
+            }
+            set cell [expr {[get_property $path slack] < $step_margin - 15 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $end] -buffer_name apb_step_hold
+            incr scan_steps
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    puts "Scan steps from the register file: [llength $ends]; delay cells: $scan_steps"
+    report_worst_slack -min
+}
+
+if {$corner eq "fast" && $round ne "shift_steps"} {
     set_input_delay {*}$link_outside -min 0 $link_inputs
     set short [find_timing_paths -from $link_inputs -path_delay min \
         -group_path_count 1000 -endpoint_path_count 1 -slack_max 20]

@@ -70,7 +70,7 @@ ROUTE_SCRIPTS  := flow/lib/common.tcl flow/lib/route.tcl $(BLOCK_DIR)/clock.tcl 
 
 # Repair rounds on the routed top in sign-off's modes, each in a session of
 # its own after the routing session
-5_route_ROUNDS       := spine_moves port_clocks shift func_fast link_trim func shift_slow
+5_route_ROUNDS       := spine_moves port_clocks shift func_fast link_trim func shift_slow shift_steps
 5_route_ROUND_SCRIPT := $(BLOCK_DIR)/route_eco.tcl
 ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CROSSTALK_REPAIR) $(5_route_ROUNDS)
 
