@@ -640,7 +640,10 @@ to five delay buffers added 10,000 to 18,000 hold buffers in trial builds.
 The APB tree starts behind six delay cells, the last of which matches the
 spine's two buffers at the fast corner, so that the scan steps between the
 register file and the sequencer, which both trees clock in shift, keep
-their hold. Timing across the partition edge uses the partition's own clock
+their hold. Sign-off reads the trunk's long wires about 17 ps slower than
+the layout session at the fast corner, so each scan step from the register
+file into the spine gets delay cells at its scan input pin until the layout
+session reads 30 ps of hold there in shift. Timing across the partition edge uses the partition's own clock
 latency from its views. The link and scan port registers clock within
 35.7 ps of the mean of the top's registers, which the port budgets count
 from. On the routed layout, one hold cell goes from each link input path

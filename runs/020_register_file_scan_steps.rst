@@ -1,0 +1,95 @@
+.. ============================================================================
+.. 020_register_file_scan_steps.rst - hold on the register file's scan steps
+.. ============================================================================
+
+=================================================================
+Run 020: delay cells on the scan steps from the register file
+=================================================================
+
+1 Cause
+=======
+
+Run 019 passed the top's whole sign-off with +1.1 ps of hold at FF in
+shift, the thinnest margin of either level. The five worst paths were scan
+steps from the register file into the sequencer
+(``u_apb_regs.fail_copy[*]`` to ``u_seq.bist_result[*]/SI``). In shift both
+ends carry tclk, but the launch comes down the APB tree's delay chain and
+the capture down the spine's trunk, and the two share only the clock port.
+
+The layout session read the worst step at +18.6 ps, sign-off at +1.1 ps.
+The launch clock agreed within 1.1 ps (331.6 against 332.7 ps). The capture
+clock did not: 348.8 ps in the session against 366.1 ps in sign-off, with
+the difference on the buffers that drive the trunk's long wires
+(``clk_trunk_mid`` +5.4 ps, ``clk_trunk_centre`` +5.2 ps,
+``clkbuf_2_1_0_clk_spine_free_delay_1_out`` +7.3 ps).
+
+2 Change
+========
+
+A last round on the routed top, ``shift_steps``, loads shift at the fast
+corner and puts delay cells (HB1 or HB2) at the scan input pin of each
+spine register whose scan step comes from the register file, until the
+session reads 30 ps of hold there (``flow/ntt_top/route_eco.tcl``). The scan
+input pin carries no functional path. The round found seven such steps
+under 30 ps and added one cell to each. The rounds before it gave the same
+figures as in run 019, and the router reported no violation.
+
+3 Sign-off
+==========
+
+The partition is that of run 018. The top's whole sign-off ran on this
+build at commit d419d9d, without ``--record``:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 394 of the die's 1968 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   PASS  record       18 of 18 items passed
+   figures: cell_area_um2=7325.1 power_mw=517.02 setup_slack_ns=0.010079
+   hold_slack_ns=0.012963
+   SIGNOFF PASS ntt_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+The table compares the top's figures with run 019.
+
+==============================  ==================  ==================
+Figure                          Run 019             Run 020
+==============================  ==================  ==================
+Hold at FF, shift               +1.1 ps             +13.0 ps
+Hold at FF, func                +16.4 ps            +16.4 ps
+Setup at SS, func               +10.1 ps            +10.1 ps
+Worst link port register skew   20.0 ps             20.0 ps
+Drop on VDD / VSS               1.489 / 1.093 %     1.489 / 1.093 %
+Top cells                       58,800              58,807
+==============================  ==================  ==================
+
+The worst shift path is now the step from ``u_apb_regs.fail_copy[23]`` to
+``u_seq.bist_result[30]``, which had 30 ps or more in the session and got
+no cell.
+
+4 Own checks and CI
+===================
+
+``make measure`` on this build passed all nine checks with the figures of
+run 019 (flat setup +4.5 ps at SS, flat hold +8.7 ps at FF in every mode,
+flat insertion 575.1 ps and skew 66.5 ps, SLVT 13.33 % of 332,875 cells,
+idle 1.8 % and three partitions 48.4 % of full load).
+
+CI (``.ci/run``) on a clean checkout of commit d419d9d, with an empty HOME
+and no environment but PATH, passed all 15 steps in 25 minutes and rebuilt
+the top's final DEF identical to this build's (06d60371...) and the
+partition's as before (28d59cf2...).
+
+5 Open
+======
+
+- The rule deck ran on the default draw of windows only; the seed-1 draw
+  of run 019 was not repeated on this build.
+- The other margins stand as in run 019: partition setup +3.6 ps at SS on
+  a scan input budget, flat setup +4.5 ps at SS on a link input.

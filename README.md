@@ -11,18 +11,18 @@ about 11.2 million cycles with batches of 16 or more.
 ![Routed top: six partitions beside the spine](doc/ntt_top_layout.png)
 
 **Both levels pass their whole sign-off** (SIGNOFF PASS: the partition in
-run 018 with 28 checks passed, the top in run 019 with 30), and the
+run 018 with 28 checks passed, the top in run 020 with 30), and the
 project's own checks, flat timing across both levels among them, all pass
-(run 019). Still open, and listed below: a release run's mutant bar is not
+(run 020). Still open, and listed below: a release run's mutant bar is not
 met by the design's own bench, and the locked planned cell counts misstate
 the specification. RTL freeze is declared (section below).
 
 ## Targets and measured results
 
-The figures come from commit 9578bcb (layout scripts, RTL and bench as
+The figures come from commit d419d9d (layout scripts, RTL and bench as
 built and judged; the specification, the README and the records followed)
 and the runs named in the last column (records in `runs/`): the partition of
-run 018 and the top of run 019, with the partition of run 018 inside it.
+run 018 and the top of run 020, with the partition of run 018 inside it.
 "Sign-off" is the `signoff` command;
 the other figures come from the project's own scripts under `scripts/`
 (`make measure` on the same layouts).
@@ -30,27 +30,27 @@ the other figures come from the project's own scripts under `scripts/`
 | Target | Specification | Measured | Run or source |
 |---|---|---|---|
 | Throughput, 2^24 points | at most 11,300,000 cycles | 11,184,811 | bench run `test=workload` (sign-off bench) |
-| Setup at SS, 714 ps, 5 % OCV | slack >= 0 | partition +3.6 ps; top +10.1 ps (a link input; +30.2 ps between registers) | sign-off slack, runs 018 and 019 |
-| Hold at FF | slack >= 0 | partition +6.4 ps; top +1.1 ps (shift), +16.4 ps (func) | sign-off slack, runs 018 and 019 |
-| Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints and met at every corner and mode | sign-off sdc and slack, run 019 |
-| Port register skew | within 35.7 ps of the mean | all 777 within; worst 20.0 ps at SS | sign-off clocks, run 019 |
-| Clock insertion, flat | at most 640 ps | 575 ps (partition alone 238 ps of its 290) | `scripts/clock_tree.tcl`, run 019 |
+| Setup at SS, 714 ps, 5 % OCV | slack >= 0 | partition +3.6 ps; top +10.1 ps (a link input; +30.2 ps between registers) | sign-off slack, runs 018 and 020 |
+| Hold at FF | slack >= 0 | partition +6.4 ps; top +13.0 ps (shift), +16.4 ps (func) | sign-off slack, runs 018 and 020 |
+| Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints and met at every corner and mode | sign-off sdc and slack, run 020 |
+| Port register skew | within 35.7 ps of the mean | all 777 within; worst 20.0 ps at SS | sign-off clocks, run 020 |
+| Clock insertion, flat | at most 640 ps | 575 ps (partition alone 238 ps of its 290) | `scripts/clock_tree.tcl`, run 020 |
 | Clock skew, flat | at most 120 ps | 66.5 ps (the spine's registers clock about 70 ps before the partitions') | same |
-| Idle power | at most 15 % of full load | 1.8 % | `scripts/power_ratio.py`, run 019 |
+| Idle power | at most 15 % of full load | 1.8 % | `scripts/power_ratio.py`, run 020 |
 | Three partitions busy | at most 60 % of full load | 48.4 % | same |
 | Flops behind clock gates | at least 92 % | 96.1 % of 50,094 | `scripts/gate_share.py`, same layouts |
 | SRAM enabled while idle | never | never in any bench run; checked at the macro pins by the bench with probes | sign-off bench and extra bench |
-| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 1.489 % VDD, 1.093 % VSS, with the partitions at their own power | sign-off ir, runs 018 and 019 |
-| SLVT share | at most 28 % of cells | 13.3 % | `scripts/slvt_share.py`, run 019 |
-| BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, runs 018 and 019 |
+| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 1.489 % VDD, 1.093 % VSS, with the partitions at their own power | sign-off ir, runs 018 and 020 |
+| SLVT share | at most 28 % of cells | 13.3 % | `scripts/slvt_share.py`, run 020 |
+| BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, runs 018 and 020 |
 | Partition utilization | 62 % | 59.5 % | sign-off placement, run 018 |
-| Placed cells | about 336,000 | 332,868 (6 x 45,678 + 58,800) | runs 018 and 019 |
-| Router DRC / LVS | clean | 0 router violations and LVS pass at both levels | sign-off routing, lvs, runs 018 and 019 |
+| Placed cells | about 336,000 | 332,875 (6 x 45,678 + 58,807) | runs 018 and 020 |
+| Router DRC / LVS | clean | 0 router violations and LVS pass at both levels | sign-off routing, lvs, runs 018 and 020 |
 | Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (run 018), and on 108 more in two other draws (run 016); top pass on 394 of 1,968 windows in each of two draws (run 019: the default and `--seed 1`), and in three draws on run 018's layout; before run 018, three draws found 633 to 1,591 M4 width markers on the partition's via pads | sign-off drc, runs 018 and 019 |
 | Coverage | 90 % lines and branches | passes at both levels | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, runs 018 and 019 |
-| Equivalence of final netlists | proved | both levels proved | sign-off equiv, runs 018 and 019 |
-| Flat timing across both levels | slack >= 0 | setup +4.5 ps at SS and hold +8.7 ps at FF, every mode and corner | `scripts/flat_timing.tcl`, run 019 |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, runs 018 and 020 |
+| Equivalence of final netlists | proved | both levels proved | sign-off equiv, runs 018 and 020 |
+| Flat timing across both levels | slack >= 0 | setup +4.5 ps at SS and hold +8.7 ps at FF, every mode and corner | `scripts/flat_timing.tcl`, run 020 |
 | Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh` |
 
 ## Closed and open
@@ -70,7 +70,7 @@ Closed in this state of the design:
   macro models.
 - Partition layout to GDS: whole sign-off passes (run 018).
 - Top layout from a clean build with the link registers in the spine, as the
-  specification places them: whole sign-off passes (run 019), with setup,
+  specification places them: whole sign-off passes (run 020), with setup,
   hold, port budgets and port skew met in every mode and corner, static drop
   within its share on both nets, no router violation, LVS, equivalence,
   gate-level runs and the rule deck passing. The vias from the partition's
@@ -85,6 +85,10 @@ Closed in this state of the design:
   70 ps of the partitions' registers, the APB tree one delay cell later to
   match them in shift, and a round on the routed top removes surplus hold
   cells from the link inputs.
+- Hold of the scan steps from the register file into the spine (run 020):
+  a last round on the routed top puts delay cells at their scan inputs,
+  since sign-off reads the capture side's trunk about 17 ps slower than the
+  layout session. The top's hold at FF in shift rose from +1.1 to +13.0 ps.
 
 Open, the first and the last listed in `signoff/pending` with their figures:
 
@@ -98,9 +102,10 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
   half only after reading group 0) and the ingress lane pair (the fill
   counter is 0 at every column start). The regular run passes.
-- Thin margins, met but not wide: the top's hold at FF in shift is +1.1 ps
-  (a scan step from the register file into the sequencer, run 019), the
-  partition's setup at SS +3.6 ps, and flat setup at SS +4.5 ps.
+- Thin margins, met but not wide: the partition's setup at SS is +3.6 ps
+  (a scan input against its budget, run 018; its own flat check reads
+  +0.1 ps on the same budgets), and flat setup at SS +4.5 ps (a link input,
+  run 020).
 - Write-back starvation with one partition and sparse input (review case N9)
   costs one cycle in a few 8-column windows in the partition testbench's
   sweep; the top's single run now checks the rate of a sparse-input job over
