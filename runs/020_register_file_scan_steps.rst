@@ -69,6 +69,9 @@ Drop on VDD / VSS               1.489 / 1.093 %     1.489 / 1.093 %
 Top cells                       58,800              58,807
 ==============================  ==================  ==================
 
+The rule deck alone passed on the second draw of 394 windows as well
+(``--only drc --seed 1``), as on run 019's layout.
+
 The worst shift path is now the step from ``u_apb_regs.fail_copy[23]`` to
 ``u_seq.bist_result[30]``, which had 30 ps or more in the session and got
 no cell.
@@ -89,7 +92,5 @@ partition's as before (28d59cf2...).
 5 Open
 ======
 
-- The rule deck ran on the default draw of windows only; the seed-1 draw
-  of run 019 was not repeated on this build.
 - The other margins stand as in run 019: partition setup +3.6 ps at SS on
   a scan input budget, flat setup +4.5 ps at SS on a link input.

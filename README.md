@@ -46,7 +46,7 @@ the other figures come from the project's own scripts under `scripts/`
 | Partition utilization | 62 % | 59.5 % | sign-off placement, run 018 |
 | Placed cells | about 336,000 | 332,875 (6 x 45,678 + 58,807) | runs 018 and 020 |
 | Router DRC / LVS | clean | 0 router violations and LVS pass at both levels | sign-off routing, lvs, runs 018 and 020 |
-| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (run 018), and on 108 more in two other draws (run 016); top pass on 394 of 1,968 windows in each of two draws (run 019: the default and `--seed 1`), and in three draws on run 018's layout; before run 018, three draws found 633 to 1,591 M4 width markers on the partition's via pads | sign-off drc, runs 018 and 019 |
+| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (run 018), and on 108 more in two other draws (run 016); top pass on 394 of 1,968 windows in each of two draws (run 020: the default and `--seed 1`; the same on run 019), and in three draws on run 018's layout; before run 018, three draws found 633 to 1,591 M4 width markers on the partition's via pads | sign-off drc, runs 018 and 020 |
 | Coverage | 90 % lines and branches | passes at both levels | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, runs 018 and 020 |
 | Equivalence of final netlists | proved | both levels proved | sign-off equiv, runs 018 and 020 |
