@@ -89,8 +89,33 @@ and no environment but PATH, passed all 15 steps in 25 minutes and rebuilt
 the top's final DEF identical to this build's (06d60371...) and the
 partition's as before (28d59cf2...).
 
-5 Open
+5 Sign-off from a clean checkout
+================================
+
+``make signoff`` ran on a clean checkout of commit a0d2c79 (the flow of
+commit d419d9d), with an empty HOME and no environment but PATH, at four
+threads. It rebuilt both levels from their RTL to GDS, ran the whole
+sign-off on each and then ``make measure``, in 61 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntt_part: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, goals, faults
+   SIGNOFF PASS ntt_top: 29 passed; not applicable: lock, frozen, antenna,
+   rebuilt, faults
+   measure: all 9 passed
+
+The final DEFs equal this build's (top 06d60371..., partition
+28d59cf2...), and every figure above came out the same. The lock check
+had no lock folder to compare with in that checkout and did not apply; it
+passed in the runs of the working tree (the top here, the partition in
+run 018).
+
+6 Open
 ======
 
+- At a release, the top's own bench catches 25 of the 30 drawn mutants
+  against 26, as in run 017.
+- The locked planned cell counts, twice the specification's estimates.
 - The other margins stand as in run 019: partition setup +3.6 ps at SS on
   a scan input budget, flat setup +4.5 ps at SS on a link input.

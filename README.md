@@ -13,7 +13,9 @@ about 11.2 million cycles with batches of 16 or more.
 **Both levels pass their whole sign-off** (SIGNOFF PASS: the partition in
 run 018 with 28 checks passed, the top in run 020 with 30), and the
 project's own checks, flat timing across both levels among them, all pass
-(run 020). Still open, and listed below: a release run's mutant bar is not
+(run 020). `make signoff` on a clean checkout of commit a0d2c79 (run 020) rebuilt
+both levels to GDS, gave SIGNOFF PASS at both and passed every own check.
+Still open, and listed below: a release run's mutant bar is not
 met by the design's own bench, and the locked planned cell counts misstate
 the specification. RTL freeze is declared (section below).
 
