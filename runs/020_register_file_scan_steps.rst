@@ -111,6 +111,13 @@ had no lock folder to compare with in that checkout and did not apply; it
 passed in the runs of the working tree (the top here, the partition in
 run 018).
 
+Both rehearsals were repeated on another machine of the same kind, on clean
+checkouts of commit 8d0a3c2, with an empty HOME and no environment but PATH,
+at four threads. CI passed all 15 steps in 26 minutes. ``make signoff``
+gave the same two SIGNOFF PASS lines and ``measure: all 9 passed`` in 67
+minutes. Both final DEFs again equal this build's (top 06d60371...,
+partition 28d59cf2...).
+
 6 Open
 ======
 

@@ -13,8 +13,9 @@ about 11.2 million cycles with batches of 16 or more.
 **Both levels pass their whole sign-off** (SIGNOFF PASS: the partition in
 run 018 with 28 checks passed, the top in run 020 with 30), and the
 project's own checks, flat timing across both levels among them, all pass
-(run 020). `make signoff` on a clean checkout of commit a0d2c79 (run 020) rebuilt
-both levels to GDS, gave SIGNOFF PASS at both and passed every own check.
+(run 020). `make signoff` on clean checkouts of commits a0d2c79 and 8d0a3c2
+(run 020, on two machines) rebuilt both levels to GDS, gave SIGNOFF PASS at
+both and passed every own check, with the same final layouts.
 Still open, and listed below: a release run's mutant bar is not
 met by the design's own bench, and the locked planned cell counts misstate
 the specification. RTL freeze is declared (section below).
@@ -151,10 +152,10 @@ which judges every level. The test command, which CI runs, is:
 It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check and the routed-layout checks, and fails on anything that
-`signoff/pending` does not list. On a clean checkout of commit 240928d with an
-empty HOME and no other environment than PATH it passed all 15 steps in 24
-minutes on this machine, and rebuilt both levels' final DEF identical to
-the layouts judged above. Other targets:
+`signoff/pending` does not list. On a clean checkout of commit 8d0a3c2 with an
+empty HOME and no other environment than PATH it passed all 15 steps in 26
+minutes, and rebuilt both levels' final DEF identical to the layouts judged
+above (run 020). Other targets:
 
 | Target | Does |
 |---|---|
