@@ -12,7 +12,8 @@ Ornanse-NTT Chip Integration Notes
 
 The engine is delivered as one hardened top, ``ntt_top``, which contains six
 copies of the hardened partition ``ntt_part``. Both levels are built from the
-repository by make, and the views listed below are handed to the chip.
+repository by make, and ``make handoff`` collects the views listed below in
+``build/handoff/``, one folder for each level.
 
 ==================  ===========================================  ==================
 View                Content                                      Level
@@ -22,9 +23,12 @@ LEF                 abstract with pins, blockages, supply pins    top and partit
 Liberty             timing views at the slow, typical and fast    top and partition
                     corners, each written from its own session
 Verilog netlist     final netlist after the last ECO              top and partition
-SPEF                extracted parasitics for each corner          top and partition
+SPEF                extracted parasitics from the kit's single    top and partition
+                    set of extraction rules, for every corner
 SDC                 the constraints of each mode (func, shift,    top and partition
-                    bist)
+                    bist), which source the sign-off command's
+                    helper ``/opt/signoff/sdc.tcl`` for the
+                    port clock's mean arrival
 ==================  ===========================================  ==================
 
 Four engines are placed on the prover chip. Every figure in these notes

@@ -163,4 +163,5 @@ above (run 020). Other targets:
 | `make BLOCK=ntt_top all` | top (builds the partition views first) |
 | `make measure` | own checks: gate share, SLVT share, scan shift, clock tree, flat timing, power ratios |
 | `make signoff` | both levels rebuilt and judged by the sign-off command, then the own checks |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `python3 -m unittest discover -s model` | reference model tests |
