@@ -133,7 +133,7 @@ or a failing test. The frozen outline is 403.056 x 475.632 um for the die and
 | `model/` | Python reference model and its unit tests |
 | `rtl/` | SystemVerilog of both levels; macro models in `rtl/models/` |
 | `tb/` | self-checking engine testbench (twelve runs) |
-| `tests/` | unit, partition, scan-shift and power-window benches |
+| `tests/` | unit, partition, scan-shift and power-window benches, and the engine bench at further seeds |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | make-driven layout flow: shared scripts and per-level settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and the step each runs |
@@ -165,3 +165,4 @@ above (run 020). Other targets:
 | `make signoff` | both levels rebuilt and judged by the sign-off command, then the own checks |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `python3 -m unittest discover -s model` | reference model tests |
+| `tests/seeds/run.sh` | the twelve bench runs at seeds 100 to 119 in the four-state simulator (`SEEDS`, `JOBS`), and one run with a fault that must fail |
