@@ -70,7 +70,9 @@ Closed in this state of the design:
   throughput below the specification's goal.
 - The testbench: twelve runs, all passing in both simulators, with the stated
   throughput, and the same runs as an extra bench with probes bound into the
-  macro models.
+  macro models. At 20 further seeds each (`tests/seeds/run.sh` on commit
+  909f6b8, four-state simulator) all 240 runs pass, and the run with a fault
+  in the reduction fails as it must.
 - Partition layout to GDS: whole sign-off passes (run 018).
 - Top layout from a clean build with the link registers in the spine, as the
   specification places them: whole sign-off passes (run 020), with setup,
