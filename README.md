@@ -103,7 +103,12 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   logic. The three that only the extra bench catches (a tile bank enabled
   while idle, BIST writes in its read cycles, partition gates held open)
   change only macro pins or clock-gate enables, which the design's own bench
-  may not reach. The two survivors differ in no state that a legal input
+  may not reach. The sign-off's proofs, which could prove the third equivalent
+  and set the first aside as an idle macro-pin change, end undecided at a
+  CPU limit of 20 s, and `patience = 10` left that limit as it was (a
+  mutants run on commit bda4ed1, 25 of 30 again). The row is therefore
+  marked as a fault of the command, and the macro-pin bench stands in. The
+  other two survivors differ in no state that a legal input
   reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
   half only after reading group 0) and the ingress lane pair (the fill
   counter is 0 at every column start). The regular run passes.
