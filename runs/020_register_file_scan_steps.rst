@@ -118,7 +118,28 @@ gave the same two SIGNOFF PASS lines and ``measure: all 9 passed`` in 67
 minutes. Both final DEFs again equal this build's (top 06d60371...,
 partition 28d59cf2...).
 
-6 Open
+6 Release runs
+==============
+
+``signoff run --release`` ran on this build's layouts (rebuilt from commit
+8d0a3c2 and unchanged since), with the lock in place, on commit 4992783:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntt_part: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+   FAIL  mutants      1 of 2 items passed, 1813 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others
+           proved equivalent)
+   SIGNOFF FAIL ntt_top (not signed off): 29 passed; failed: mutants;
+   not applicable: frozen, antenna, rebuilt, faults
+
+The partition passes its release bars. The top misses only the mutant bar,
+which the release row of the pending list explains: without the macro-pin
+bench the five survivors of run 017 stay, and the sign-off's proofs on
+them end at their CPU limit.
+
+7 Open
 ======
 
 - At a release, the top's own bench catches 25 of the 30 drawn mutants

@@ -16,9 +16,10 @@ project's own checks, flat timing across both levels among them, all pass
 (run 020). `make signoff` on clean checkouts of commits a0d2c79 and 8d0a3c2
 (run 020, on two machines) rebuilt both levels to GDS, gave SIGNOFF PASS at
 both and passed every own check, with the same final layouts.
-Still open, and listed below: a release run's mutant bar is not
-met by the design's own bench, and the locked planned cell counts misstate
-the specification. RTL freeze is declared (section below).
+A release run (`signoff run --release`, commit 4992783 on the layouts of
+run 020) passes the partition and fails the top only on its mutant bar.
+Still open, and listed below: that bar is not met by the design's own
+bench, and the locked planned cell counts misstate the specification. RTL freeze is declared (section below).
 
 ## Targets and measured results
 
