@@ -139,7 +139,38 @@ which the release row of the pending list explains: without the macro-pin
 bench the five survivors of run 017 stay, and the sign-off's proofs on
 them end at their CPU limit.
 
-7 Open
+The top's release run was repeated on commit 26a1389, the same layouts and
+the same sign-off command (1.6d), together with a mutants run of a copy of
+the configuration with ``patience = 10`` and no extra bench:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2021 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others
+           proved equivalent)
+   SIGNOFF FAIL ntt_top (not signed off): 29 passed; failed: mutants;
+   not applicable: frozen, antenna, rebuilt, faults
+
+The same five mutants survive in both. The proof commands for 0, 24 and 29
+still run under ``prlimit --cpu=20`` with ``patience = 10`` and end with
+empty logs, so the row stays a fault of the command.
+
+7 Partition views and parasitics
+================================
+
+The partition's timing views are written one corner a session from the
+routed database, with the constraints' driving cells left out. In the views
+of this build the clock-to-output arc of ``bist_done`` starts at 201 ps in
+the fast view and 318 ps in the slow one, so the fast view does not carry
+the slow corner's delays.
+
+The layout sessions that load the slow and the fast corner together read
+the SPEF once. On the partition's final database, a session that then read
+it again for each corner with ``read_spef -corner`` reported the same worst
+slacks at both corners (setup +0.07 ps and +34.65 ps, hold +22.59 ps and
++8.72 ps, slow and fast), so the flow was left as it is.
+
+8 Open
 ======
 
 - At a release, the top's own bench catches 25 of the 30 drawn mutants

@@ -17,7 +17,8 @@ project's own checks, flat timing across both levels among them, all pass
 (run 020, on two machines) rebuilt both levels to GDS, gave SIGNOFF PASS at
 both and passed every own check, with the same final layouts.
 A release run (`signoff run --release`, commit 4992783 on the layouts of
-run 020) passes the partition and fails the top only on its mutant bar.
+run 020) passes the partition and fails the top only on its mutant bar; the
+top's release run, repeated on commit 26a1389, gave the same.
 Still open, and listed below: that bar is not met by the design's own
 bench, and the locked planned cell counts misstate the specification. RTL freeze is declared (section below).
 
@@ -107,7 +108,8 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   may not reach. The sign-off's proofs, which could prove the third equivalent
   and set the first aside as an idle macro-pin change, end undecided at a
   CPU limit of 20 s, and `patience = 10` left that limit as it was (a
-  mutants run on commit bda4ed1, 25 of 30 again). The row is therefore
+  mutants run on commit bda4ed1, 25 of 30 again, and the same in a repeated
+  release run on commit 26a1389, run 020). The row is therefore
   marked as a fault of the command, and the macro-pin bench stands in. The
   other two survivors differ in no state that a legal input
   reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
