@@ -162,8 +162,8 @@ which judges every level. The test command, which CI runs, is:
 It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check and the routed-layout checks, and fails on anything that
-`signoff/pending` does not list. On a clean checkout of commit 2e873ef with an
-empty HOME and no other environment than PATH it passed all 15 steps in 22
+`signoff/pending` does not list. On a clean checkout of commit 23fac51 with an
+empty HOME and no other environment than PATH it passed all 15 steps in 24
 minutes, and rebuilt both levels' final DEF identical to the layouts judged
 above (run 020). Other targets:
 
