@@ -24,12 +24,14 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL*
                   $(filter-out $(SYNTH_CLOCK_GATE),$(foreach vt,R L SL,$(foreach size,1 2 2p67DC 3 4DC 4 5 5p33DC 6p67DC 8DC,ICGx$(size)_ASAP7_75t_$(vt))))
 
 define synth_recipe
+	rm -rf $(BUILD)/1_synth.stages $(BUILD)/1_synth.hints
 	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_RTL_DIR=$(RTL_DIR) SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=flow \
 	SYNTH_NETLIST=$(1) SYNTH_STAGES=$(BUILD)/1_synth.stages SYNTH_HINTS=$(BUILD)/1_synth.hints \
 	SYNTH_REPORTS=$(BUILD)/reports/synth \
 	$(SYNTH_TOOL) --run-record $(BUILD)/logs/1_synth.run.json $(SYNTH_SCRIPT) > $(BUILD)/logs/1_synth.log 2>&1
+	python3 tools/synth_figures.py $(BUILD)
 endef
 
 # Equivalence of the final netlists
