@@ -102,9 +102,7 @@ $(BUILD)/1_synth.key: $(SDC) $(BLOCK_VIEWS) FORCE | $(BUILD)/logs $(BUILD)/repor
 	    --set "clock_gate=$(SYNTH_CLOCK_GATE)"
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.key
-	rm -rf $(BUILD)/1_synth.stages $(BUILD)/1_synth.hints
 	$(call synth_recipe,$@)
-	python3 flow/lib/metrics.py synth $(BUILD)
 
 # A layout stage: name, input, script, the scripts it sources and its settings
 define layout_stage

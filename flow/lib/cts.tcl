@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl - clock tree, then setup and hold repair at both corners
+# cts.tcl - clock tree with setup and hold repair
 # ============================================================================
 
 source flow/lib/common.tcl
@@ -22,10 +22,12 @@ source $block_dir/clock.tcl
 
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
+set tree_options {}
+run_hook tree_options
 if {$clock_tree_script ne {}} {
     source $clock_tree_script
 } else {
-    clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -max_skew $max_skew
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer {*}$tree_options
 }
 set_propagated_clock [all_clocks]
 

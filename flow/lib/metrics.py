@@ -7,41 +7,12 @@ import argparse
 import csv
 import json
 import pathlib
-import re
 import sys
 
 STAGES = ["synth", "2_floorplan", "3_place", "4_cts", "5_route"]
 
 COLUMNS = ["run", "block", "stage", "wns_ps", "tns_ps", "hold_ps", "overflow",
            "drc", "cell_area_um2", "cells", "utilization", "slvt_share", "note"]
-
-
-def synth_figures(build):
-    """Figures of the synthesis reports, as the layout stages write theirs."""
-    reports = build / "reports" / "synth"
-    results = (reports / "results.rpt").read_text()
-    figures = {}
-    for key, pattern in [("cells", r"^cells (\d+)"),
-                         ("registers", r"^registers (\d+)"),
-                         ("cell_area_um2", r"^area ([\d.]+)"),
-                         ("setup_wns_ps", r"^worst slack (-?[\d.]+)"),
-                         ("setup_tns_ps", r"^total negative slack (-?[\d.]+)")]:
-        match = re.search(pattern, results, re.MULTILINE)
-        if not match:
-            sys.exit(f"metrics.py: no '{key}' in {reports / 'results.rpt'}")
-        figures[key] = float(match.group(1))
-
-    slvt = 0
-    counted = 0
-    for line in (reports / "cells.rpt").read_text().splitlines():
-        fields = line.split()
-        if len(fields) == 3 and fields[2].endswith(("_R", "_L", "_SL")):
-            counted += int(fields[0])
-            if fields[2].endswith("_SL"):
-                slvt += int(fields[0])
-    figures["slvt_share"] = round(slvt / counted, 4) if counted else 0.0
-    (build / "reports" / "synth.json").write_text(json.dumps(figures, indent=2) + "\n")
-    print(f"metrics.py: synthesis {figures}")
 
 
 def record(build, run, note, block):
@@ -83,8 +54,6 @@ def record(build, run, note, block):
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    synth = commands.add_parser("synth")
-    synth.add_argument("build", type=pathlib.Path)
     row = commands.add_parser("record")
     row.add_argument("build", type=pathlib.Path)
     row.add_argument("run")
@@ -92,10 +61,7 @@ def main():
     row.add_argument("--block", default="")
     args = parser.parse_args()
 
-    if args.command == "synth":
-        synth_figures(args.build)
-    else:
-        record(args.build, args.run, args.note, args.block)
+    record(args.build, args.run, args.note, args.block)
 
 
 if __name__ == "__main__":

@@ -214,7 +214,8 @@ foreach inst $clock_cells {
 
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 foreach name $trunk_nets {
-    set_net_routing -layers $trunk_layers [get_nets $name]
+    set layer_nets [get_nets $name]
+    run_hook trunk_layers
     assign_ndr -ndr clock_trunk -net $name
 }
 
@@ -226,6 +227,6 @@ foreach name $trunk_nets {
 # stay as built. The trees take no wide rule, because the spine's tracks
 # beside the partitions' pin edges are nearly all in use.
 clock_tree_synthesis -clk_nets [list [$free_net getName] [$gated_net getName] [$pclk_net getName]] \
-    -buf_list $clock_buffers -root_buf $root_buffer -max_skew $max_skew -apply_ndr none
+    -buf_list $clock_buffers -root_buf $root_buffer {*}$tree_options -apply_ndr none
 set_dont_touch [lmap inst $clock_cells {$inst getName}]
 

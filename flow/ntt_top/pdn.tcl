@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl - top grid from the bumps to the partitions and the spine
+# pdn.tcl - top power grid from bumps to partitions
 # ============================================================================
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -403,6 +403,12 @@ if {$corner eq "fast" && $round ne "shift_steps"} {
 detailed_route -output_drc $build/reports/5_route.drc.rpt -verbose 1
 save_stage 5_route 1
 
+# The scan-step round adds no link hold cells, but its figures time the link
+# inputs with their own early arrival again.
+if {$corner eq "fast" && $round eq "shift_steps"} {
+    set_input_delay {*}$link_outside -min 0 $link_inputs
+}
+
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $build/5_route.spef
 read_spef $build/5_route.spef
