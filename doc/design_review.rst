@@ -6,10 +6,11 @@
 Ornanse-NTT Design Review
 ##########################
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who were given only the requirements and the plan. They worked concrete
-cases through it and reported only faults that they could show with a failing
-case. The plan was then fixed as listed below, and no requirement was eased.
+The specification was reviewed before any design work by reviewers who had
+no part in it and who were given only the requirements and the
+specification. They worked concrete cases through it and reported only
+faults that they could show with a failing case. The specification was then
+fixed as listed below, and no requirement was eased.
 
 Bench runs are named by their ``+test`` plusarg, and model tests by module and
 class under ``model/``. Sign-off checks and the project's own scripts are named
@@ -39,20 +40,25 @@ R3    Write-back ranked above stage one held a bank in  serious   Each bank gran
       most cycles, while stage one needed all four at             stage-one read and write-back in that       test=single
       once. Stage one lost about 13 cycles a column.              order. Stage one may read bank by bank.
 R4    At the planned power density the top alone        serious   Each net has its own 50 um bump lattice,    sign-off IR check at both levels,
-      dropped about 2.3 %, over its share, and                    VSS offset by 25 um, with one-net M8 and    own figure at 1.25 times full load
-      alternating bumps gave each net one bump per 100            M9 straps at least 3.2 um wide. Shares are
-      um.                                                         0.5 % and 1.9 %.
-R5    A 260 ps top clock budget could not reach the     serious   Budget of 310 ps top, 290 ps partition and  flat insertion and skew script at
-      farthest partition row, which came to 280 to 323            40 ps margin. Partition clock pins face     every corner and mode
+      dropped about 2.3 %, over its share, and                    VSS offset by 25 um, with one-net M8 and    at the workload's power against
+      alternating bumps gave each net one bump per 100            M9 straps at least 3.2 um wide. Shares are  the full-load shares (3 % at 1.25
+      um.                                                         0.5 % and 1.9 %.                            times full load, Engine
+                                                                                                              Specification, section 10.4)
+R5    A 260 ps top clock budget could not reach the     serious   Budget of 310 ps top, 290 ps partition and  flat insertion and skew script in
+      farthest partition row, which came to 280 to 323            40 ps margin. Partition clock pins face     func at the slow and fast corners
       ps at the slow corner with derate.                          the die centre.
 R6    The sizes left out scan, hold, clock-tree and     serious   Partition 185 x 151 um and die 410 x 501    first synthesis and placement run
       repair cells. A partition came to about 63,000              um. MUL_WIDTH is set on the placed total.   record
       placed cells and 68 % utilization in 170 x 150
       um.
-R7    Clock-gate enables reset to 0 before the logic    serious   The synchronized reset is ORed into every   four-state reset simulation, bench
-      behind them saw reset, so partition control kept            gate enable. The minimum reset length       runs test=reset_clk,
-      its power-up state and gated clocks stayed                  covers synchronizer, gate latch and reset   test=reset_apb and test=reset_both
-      unknown in four-state simulation.                           pipelines.
+R7    Clock-gate enables reset to 0 before the logic    serious   The synchronized reset is ORed into every   bench runs test=reset_clk,
+      behind them saw reset, so partition control kept            gate enable. The minimum reset length       test=reset_apb and
+      its power-up state and gated clocks stayed                  covers synchronizer, gate latch and reset   test=reset_both, also at further
+      unknown in four-state simulation.                           pipelines.                                  seeds in the four-state simulator,
+                                                                                                              where the bench checks irq,
+                                                                                                              in_credit, out_valid, pready,
+                                                                                                              pslverr and prdata for unknown
+                                                                                                              values
 R8    Root gates at the start of the trunk saw their    serious   The gates sit at the trunk ends beside      sign-off gating checks in func and
       clock at about 60 ps and their enable flops at              each partition clock pin.                   bist
       about 600 ps. The gating setup check failed with
@@ -103,11 +109,12 @@ R21   A pass whose column count is not a multiple of    serious   Each pass star
       three ends on a partial beat. The next pass's               ignored on input and zero on output, and    test_link.LinkPackingTestR21,
       alignment was undefined, and an output side                 the last beat is sent at once.              bench runs test=small and
       waiting to fill that beat never sent it.                                                                test=multipass
-R22   At a pass start the twiddle writes reached        serious   Twiddle writes count as work and open the   bench run test=multipass,
-      partitions whose gates were closed for lack of              gate a cycle ahead. The gate stays open     four-state reset simulation,
-      work, and were lost. A partition gated right                until egress drains, and the spine masks    result-bus assertion in every run
-      after its last egress could leave its last beat             each result bus.
-      on the result bus.
+R22   At a pass start the twiddle writes reached        serious   Twiddle writes count as work and open the   bench run test=multipass, the
+      partitions whose gates were closed for lack of              gate a cycle ahead. The gate stays open     reset runs at further seeds in the
+      work, and were lost. A partition gated right                until egress drains, and the spine masks    four-state simulator with the
+      after its last egress could leave its last beat             each result bus.                            bench's checks for unknown control
+      on the result bus.                                                                                      outputs (R7), result-bus assertion
+                                                                                                              in every run
 R23   A column started without a result slot could      lesser    Stage one starts a column only with a       bench runs test=stalls and
       stall the multiplier within the column, while               result slot reserved.                       test=single
       the twiddle read data is not registered.
@@ -121,9 +128,9 @@ R24   A twiddle bank freed on a flag of current reads   lesser    A bank is free
 2  Further cases
 ==================
 
-A second reading of the plan found the cases N1 to N4 below, which were fixed
-in the same way. N5 was found when the partition was first measured, and
-changed the plan's flow-control rule. A reading of that rule gave N6 to N8,
+A second reading of the specification found the cases N1 to N4 below, which
+were fixed in the same way. N5 was found when the partition was first
+measured, and changed the specification's flow-control rule. A reading of that rule gave N6 to N8,
 which were then measured on the RTL.
 
 ====  ================================================  ========  ==========================================  ==================================

@@ -27,8 +27,8 @@ SPEF                extracted parasitics from the kit's single    top and partit
                     set of extraction rules, for every corner
 SDC                 the constraints of each mode (func, shift,    top and partition
                     bist), which source the sign-off command's
-                    helper ``/opt/signoff/sdc.tcl`` for the
-                    port clock's mean arrival
+                    SDC procedures (``/opt/signoff/sdc.tcl``)
+                    for the port clock's mean arrival
 ==================  ===========================================  ==================
 
 Four engines are placed on the prover chip. Every figure in these notes
@@ -101,5 +101,6 @@ for each of the 60 macros. ``irq`` is a level output in the ``pclk`` domain.
 6  Open items
 ====================
 
-The items that were not closed when these views were built are listed in the
-repository's README, with their figures and causes.
+The views were last collected on the layouts of run 020. The items that were
+not closed then are listed in the repository's README, with their figures
+and causes, together with what the sign-off leaves out.

@@ -585,8 +585,9 @@ lands the bumps on these pads.
 The spine's rows run about 8 um west of its first VDD stack and about 9 um
 east of its last, and those strips are fed along the rails from one side. A
 clock buffer of drive 12 or more there drew the top's worst drop (2.10 % in
-run 016), so the layout moves such buffers beside the nearest VDD strap
-inside the spine.
+run 016, an estimate like every drop figure, because the macros' power comes
+from their typical-corner Liberty alone), so the layout moves such buffers
+beside the nearest VDD strap inside the spine.
 
 Static drop is held to 3 % at 1.25 times full-load power, shared as 0.5 % in a
 partition and 1.9 % in the top at full load. Full load is a sustained batch on
@@ -632,26 +633,29 @@ at the trunk ends keep the shared path long, so OCV adds little skew. The
 spine's gated tree starts two delay buffers after the trunk centre and its
 free registers two delay buffers later still, so that the spine's registers,
 which hold both links, clock within about 70 ps of the partitions' registers
-at the slow corner (66.5 ps of skew over all sinks in the flat measure). The
+at the slow corner (66.5 ps of skew over all sinks in the flat measure of
+run 020). That figure is an estimate, because the flat measure times the
+macros' clock pins with their typical-corner Liberty at every corner. The
 link budgets count from the mean of the top's registers at the top and from
 the mean of all registers across both levels, so the nearer the spine's
 registers clock to the partitions', the less the two readings differ. Three
-to five delay buffers added 10,000 to 18,000 hold buffers in trial builds.
-The APB tree starts behind six delay cells, the last of which matches the
-spine's two buffers at the fast corner, so that the scan steps between the
-register file and the sequencer, which both trees clock in shift, keep
-their hold. Sign-off reads the trunk's long wires about 17 ps slower than
-the layout session at the fast corner, so each scan step from the register
-file into the spine gets delay cells at its scan input pin until the layout
-session reads 30 ps of hold there in shift. Timing across the partition edge uses the partition's own clock
-latency from its views. The link and scan port registers clock within
-35.7 ps of the mean of the top's registers, which the port budgets count
-from. On the routed layout, one hold cell goes from each link input path
-that the general hold repair left with 45 ps of hold or more at the fast
-corner, since each costs the path about 30 ps of setup at the slow corner. A link port
-register that placement leaves more than 10 um west of the spine is moved
-into the spine's west band on the routed layout, and a port register that
-clocks more than 20 ps after the mean takes its clock one level up the tree.
+to five delay buffers added 10,000 to 18,000 hold buffers in the trial
+builds of runs 016 and 017. The APB tree starts behind six delay cells, the
+last of which matches the spine's two buffers at the fast corner, so that
+the scan steps between the register file and the sequencer, which both trees
+clock in shift, keep their hold. Sign-off reads the trunk's long wires about
+17 ps slower than the layout session at the fast corner (run 020), so each
+scan step from the register file into the spine gets delay cells at its scan
+input pin until the layout session reads 30 ps of hold there in shift.
+Timing across the partition edge uses the partition's own clock latency from
+its views. The link and scan port registers clock within 35.7 ps of the mean
+of the top's registers, which the port budgets count from. On the routed
+layout, one hold cell goes from each link input path that the general hold
+repair left with 45 ps of hold or more at the fast corner, since each costs
+the path about 30 ps of setup at the slow corner. A link port register that
+placement leaves more than 10 um west of the spine is moved into the spine's
+west band on the routed layout, and a port register that clocks more than
+20 ps after the mean takes its clock one level up the tree.
 
 ==========================
 10  Sizes and margins

@@ -11,8 +11,8 @@ Run 001: first synthesis and partition outline
 
 The partition was synthesized at the slow corner with the three flavours of
 the kit (RVT, LVT and SLVT), clock gate inference and register names kept,
-and placed in the first outline of the plan, 185 x 151 um (snapped to
-184.896 x 151.2 um). The partition sources were those of the working tree
+and placed in the first outline of the specification, 185 x 151 um
+(snapped to 184.896 x 151.2 um). The partition sources were those of the working tree
 before their first commit, so the run fixes the outline rather than any
 timing figure.
 
@@ -60,7 +60,7 @@ Placed utilization  53.8 %             58.9 %
 Routed utilization  -                  60.1 %
 =================== ================== ==================
 
-With these partitions the die of the plan becomes 392.5 x 475.7 um
+With these partitions the die of the specification becomes 392.5 x 475.7 um
 (2 x 176.256 + 40 and 3 x 142.56 + 4 x 12), a ratio of 1.21. The new
 outline leaves about two points for the growth of the sources before their
 freeze.

@@ -62,7 +62,8 @@ through the spine's flops, 869 or 870 each, behind the partition chains.
 ======
 
 The stock clock tree reached the registers of clk with 50 to 439 ps of
-latency. The plan's tree, with the partition gates at the trunk ends and the
-spine's sinks delayed to match the partitions, is not built yet. The M8 and
-M9 straps are 2 um wide against the 3.2 um that the plan asks, because the
-technology allows no wider strap on these layers. No drop analysis was run.
+latency. The specification's tree, with the partition gates at the trunk
+ends and the spine's sinks delayed to match the partitions, is not built
+yet. The M8 and M9 straps are 2 um wide against the 3.2 um that the
+specification asks, because the technology allows no wider strap on these
+layers. No drop analysis was run.

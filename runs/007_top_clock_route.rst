@@ -9,8 +9,8 @@ Run 007: the top's clock tree and first route
 1 Clock tree
 ============
 
-The placement of run 005 was given the clock structure of the plan in place
-of the stock tree. The root mux drives a trunk of three BUFx24 cells down the
+The placement of run 005 was given the clock structure of the specification
+in place of the stock tree. The root mux drives a trunk of three BUFx24 cells down the
 spine to its centre, and two BUFx16f branches of equal length reach the
 partition gates, which are placed in the spine beside the six partition clock
 pins. The spine's own registers hang behind a delay chain at the centre, so

@@ -42,9 +42,9 @@ at the fast corner stayed met (+25 ps functional, +13 ps shift).
 The technology LEF gives M8 a maximum width of 2 um and M9 none, but the
 kit's rule deck caps both layers at 2 um (M8.W.5, M9.W.5). Each bump row and
 column therefore has a pair of 2 um straps, 1.2 um apart and centred on the
-bump, for 4 um of metal against the 3.2 um of the plan. The grid generator
-lays one strap of each pair, and the second, with its vias, is copied from
-it. On this database the M9 straps stopped one strap pitch short of the
+bump, for 4 um of metal against the specification's 3.2 um. The grid
+generator lays one strap of each pair, and the second, with its vias, is
+copied from it. On this database the M9 straps stopped one strap pitch short of the
 bump feed points of the top row, which sign-off's drop analysis refused:
 
 .. code-block:: text
@@ -103,7 +103,8 @@ Check           Result Figure or cause
 passed          pass   lock, size, design, structure, bench, equiv,
                        coverage, rtl, crossings, placement, grid
 ir              fail   VDD 3.48 % (24.4 mV) near (177.6, 266.5) um, VSS
-                       2.57 %, against the top's 1.9 %
+                       2.57 %, against the specification's 1.9 % for
+                       the top
 lvs             fail   one short from VDD to VSS, not yet located; no
                        overlap of the two nets on M6 to M9
 gatesim         fail   every bench run, from each random start, stops on

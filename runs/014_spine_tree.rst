@@ -98,8 +98,8 @@ of at least 78 nm, which this run did not build. All 1,776 edges of the M4
 width markers lie on the M4 supply pins of the kit's fakeregfile and fakeram
 abstracts, 96 nm tall, for example at (137.1, 116.1) um in the partition,
 which the check takes as the layout of those black boxes
-(scripts/kit_pin_markers.py). Half of the M4 spacing markers' edges lie off
-those pins, 39 nm west of a twiddle bank's pin ends, and are not yet traced.
-The partition's own check ran on 54 of its 270 windows and drew none of
-them.
+(scripts/kit_pin_markers.py, removed in run 018). Half of the M4 spacing
+markers' edges lie off those pins, 39 nm west of a twiddle bank's pin ends,
+and are not yet traced. The partition's own check ran on 54 of its 270
+windows and drew none of them.
 

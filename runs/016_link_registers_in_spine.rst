@@ -9,7 +9,7 @@ Run 016: link registers in the spine, denser M8, port clocks, V6 pitch
 1 Cause
 =======
 
-The specification registers both links in the spine (Floorplan, pins and
+The specification registers both links in the spine (section 7.2, Pins and
 channels), but the placer of run 014 left the 772 link port registers along
 the west column's channels, up to 176 um west of the spine. The spine's
 gated tree reached them through five stages of long wires, 40 to 48 ps after

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 017_spine_moves.rst - port register and clock buffer moves on the routed top
+.. 017_spine_moves.rst - port register and clock buffer moves after routing
 .. ============================================================================
 
 =====================================================================
@@ -43,6 +43,8 @@ old leaf buffer in the south channel, which run 016 kept, driving nothing).
 
 3 Trials
 ========
+
+The trials of the register move and of a new build are listed below.
 
 ================================================ ===========================================
 Trial                                            Result

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 018_via_pads.rst - supply via pads on the SRAM bars, and both levels signed off
+.. 018_via_pads.rst - supply via pads on the SRAM bars
 .. ============================================================================
 
-=====================================================================
-Run 018: supply via pads on the SRAM bars; both levels signed off
-=====================================================================
+======================================================================
+Run 018: supply via pads on the SRAM bars; both levels pass sign-off
+======================================================================
 
 1 Cause
 =======

@@ -39,6 +39,9 @@ tclk, and the delay moved only the sequencer's side.
 3 Trials
 ========
 
+The trials toward the committed build, each from the one before, are listed
+below.
+
 ================================================ ===========================================
 Trial                                            Result
 ================================================ ===========================================
@@ -96,7 +99,8 @@ record check against the renewed file as well:
    rebuilt, faults
 
 The rule deck alone passed on another draw of 394 windows
-(``--only drc --seed 1``), as it had on three draws of run 018's layout.
+(``--only drc --seed 1``), as it had on the two draws of run 018's layout
+(the default and ``--seed 1``).
 
 Setup at SS is +10.1 ps in func, on the link input path from in_data[372]
 (run 018: +12.8 ps), and +30.2 ps between registers. Hold at FF is +16.4 ps

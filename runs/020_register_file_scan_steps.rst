@@ -107,9 +107,9 @@ sign-off on each and then ``make measure``, in 61 minutes:
 
 The final DEFs equal this build's (top 06d60371..., partition
 28d59cf2...), and every figure above came out the same. The lock check
-had no lock folder to compare with in that checkout and did not apply; it
-passed in the runs of the working tree (the top here, the partition in
-run 018).
+had no locked copy of the limits to compare with in that checkout and did
+not apply. It passed in the runs of the working tree (the top here, the
+partition in run 018) and in the release runs of section 6.
 
 Both rehearsals were repeated on another machine of the same kind, on clean
 checkouts of commit 8d0a3c2, with an empty HOME and no environment but PATH,
@@ -178,3 +178,73 @@ slacks at both corners (setup +0.07 ps and +34.65 ps, hold +22.59 ps and
 - The locked planned cell counts, twice the specification's estimates.
 - The other margins stand as in run 019: partition setup +3.6 ps at SS on
   a scan input budget, flat setup +4.5 ps at SS on a link input.
+
+9 Later runs on the same layouts
+================================
+
+The runs below read this build's layouts, rebuilt from clean checkouts with
+the same final DEFs. The partition's lines of ``make signoff`` on commit
+8d0a3c2 (section 5) give its drop, utilization, coverage and mutant figures:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 250 s
+           note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+           note: branches: 99.7% by the design's own bench alone, which is what binds at a release
+   PASS  drc          3 of 3 items passed, 646 s
+           note: the deck ran on 54 of the die's 270 windows; --seed draws others
+           note: 47712 markers lie in 11 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 850 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   PASS  ir           2 of 2 items passed, 990 s
+   figures: bench_ntt24_cycles=1.1185e+07 synth_cells=39887 power_mw=79.527
+   setup_slack_ns=0.00355 hold_slack_ns=0.006402
+
+Its report gives a drop of 0.491 % (3.4 mV), 59.5 % utilization, 11,184,811
+cycles for 2^24 points, and 27 of 30 mutants and 19 of 20 in control logic
+(survivors 8, 17, 26 and 107). The top's lines of the same run:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 132 s
+           note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+           note: branches: 99.3% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 769 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 80.0% by the design's own bench alone, which is what binds at a release
+   figures: bench_ntt24_cycles=1.1185e+07 synth_cells=34227 power_mw=517.02
+
+With the macro-pin bench the top's survivors are 1 and 6 of 30 and 90, 100
+and 107 of 20 in control logic, so it catches 28 of 30 and 17 of 20.
+
+The mutants run with ``patience = 10`` on commit 26a1389 (section 6) ran
+the mutants check alone, and no other check:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 783 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL ntt_top_patience (not signed off): 0 passed; failed: mutants
+
+CI (``.ci/run``) on a clean checkout of commit 23fac51, with an empty
+HOME, passed all 15 steps in 23.5 minutes and rebuilt both final DEFs
+identical to this build's (top 06d60371..., partition 28d59cf2...):
+
+.. code-block:: text
+
+   PASS utilisation: 59.5% of a 25127 um2 core, target 55 to 65%
+   ci: 15 passed, 0 failed, 0 skipped
+   real    23m32.368s
+
+``make handoff``, run after the ``make signoff`` of commit 8d0a3c2,
+collected the views of both levels from these layouts into
+``build/handoff/`` without building anything again:
+
+.. code-block:: text
+
+   make[1]: Nothing to be done for 'views'.
+   cp build/ntt_part/6_final.gds build/ntt_part/6_final.v build/ntt_part/6_final.spef build/handoff/ntt_part/
+   cp build/ntt_top/views/ntt_top.lef build/ntt_top/views/ntt_top_*.lib build/handoff/ntt_top/
+
+The collected views were not read back or checked after the copy.

@@ -1,14 +1,14 @@
 run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilization,slvt_share,note
 001_first_outline,ntt_part,3_place,-198.5,-354168.3,-10.4,,,6922.4,47557,0.5383,0.1839,first synthesis and placement at 184.896 x 151.2 um
 002_first_route,ntt_part,5_route,-221.9,-794372.6,6.0,0,0,6968.7,47204,0.6005,0.0972,176.256 x 142.56 um; test port paths lead setup
-003_test_paths_cut,ntt_part,5_route,-46.1,-422.4,5.4,0,0,6898.4,47083,0.5977,0.1111,trial with test port paths cut in scratch constraints; before the routed repair
+003_test_paths,ntt_part,5_route,-46.1,-422.4,5.4,0,0,6898.4,47083,0.5977,0.1111,trial with test port paths cut in scratch constraints; before the routed repair
 004_chain_fan,ntt_part,5_route,0.8,0.0,-58.2,0,0,6897.5,47039,0.5976,0.1282,test budgets in the layout mode; chains fan out from their ports
 005_top_first_place,ntt_top,4_cts,-48.0,-4935.5,10.3,,,6430.8,45694,0.8437,0.1698,first top floorplan and placement; clock tree by the stock builder
 006_route_margin,ntt_part,4_cts,-9.9,-24.2,-55.5,,,6757.0,45023,0.592,0.0897,global route overflow after the repair on routed estimates; stage shown is the last that passed
 007_top_clock_route,ntt_top,5_route,-79.1,-27084.9,3.3,0,219,8388.5,68614,0.8542,0.2526,"plan's trunk and partition gates, delayed spine trees; 10,000 repair buffers on nets into and over partitions; DRC at the north pins"
 008_staggered_tile_store,ntt_part,5_route,16.2,0.0,7.6,0,0,6836.8,45084,0.5948,0.1714,tile banks flush north and south in turn; scan input floor of half a cycle
 009_top_crosstalk_off,ntt_top,5_route,-98.9,-17418.0,7.0,0,219,7692.4,65027,0.8505,0.15,"crosstalk repair off at the top, one spine delay stage, north pins spread; DRC at the north pins remains"
-010_top_pin_shapes,ntt_top,5_route,-3.2,-18.4,5.2,0,0,7289.2,59116,0.8483,0.1955,"north pins turned along M5 and M7; partition views of run 008; routed clean, flat insertion 506-553 ps"
+010_top_routed,ntt_top,5_route,-3.2,-18.4,5.2,0,0,7289.2,59116,0.8483,0.1955,"north pins turned along M5 and M7; partition views of run 008; routed clean, flat insertion 506-553 ps"
 011_supply_and_eco,ntt_part,5_route,0.1,0.0,8.7,0,0,6843.9,45678,0.5951,0.1343,port buffers; register files on supply crossings with wider M6; SLVT and scan output ECO
 012_top_fresh_build,ntt_top,4_cts,,,,120%,,,,,,"clean checkout with the partition views of run 011; global routing overflows in the middle of the spine"
 013_wider_spine,ntt_top,5_route,3.7,0.0,6.5,0,0,7614.9,64652,0.8273,0.153,"spine 50.544 um from a clean build; routed clean; whole sign-off open on port slack, port skew, clock port buffers and drop"

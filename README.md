@@ -8,63 +8,94 @@ cycles with two radix-8 shift stages, an inter-stage rotation, two transposes
 and a 64-bit modular multiplier for the twiddles. A 2^24-point transform takes
 about 11.2 million cycles with batches of 16 or more.
 
-![Routed top: six partitions beside the spine](doc/ntt_top_layout.png)
+![Routed top of run 020: six partitions beside the spine](doc/ntt_top_layout.png)
 
-**Both levels pass their whole sign-off** (SIGNOFF PASS: the partition in
-run 018 with 28 checks passed, the top in run 020 with 30), and the
-project's own checks, flat timing across both levels among them, all pass
-(run 020). `make signoff` on clean checkouts of commits a0d2c79 and 8d0a3c2
-(run 020, on two machines) rebuilt both levels to GDS, gave SIGNOFF PASS at
-both and passed every own check, with the same final layouts.
-A release run (`signoff run --release`, commit 4992783 on the layouts of
-run 020) passes the partition and fails the top only on its mutant bar; the
-top's release run, repeated on commit 26a1389, gave the same.
-Still open, and listed below: that bar is not met by the design's own
-bench, and the locked planned cell counts misstate the specification. RTL freeze is declared (section below).
+`make signoff` on clean checkouts of commits a0d2c79 and 8d0a3c2 (run 020,
+on two machines) rebuilt both levels to GDS, gave SIGNOFF PASS at both
+levels, and every own check passed. The release run (`signoff run
+--release`, run 020) passes the partition and fails the top on its mutant
+bar only, which `signoff/pending` lists as a fault of the command. The
+design is therefore not signed off for release. The pending list also holds
+the locked planned cell counts, which misstate the specification's
+estimates. RTL freeze is declared (section 4).
 
-## Targets and measured results
+## 1 Targets and measured results
 
 The figures come from commit d419d9d (layout scripts, RTL and bench as
 built and judged; the specification, the README and the records followed)
 and the runs named in the last column (records in `runs/`): the partition of
 run 018 and the top of run 020, with the partition of run 018 inside it.
-"Sign-off" is the `signoff` command;
-the other figures come from the project's own scripts under `scripts/`
-(`make measure` on the same layouts).
+The coverage and mutant figures of both levels, and the partition's drop
+and utilization, come from `make signoff` on a clean checkout of commit
+8d0a3c2, which rebuilt the same layouts (run 020). "Sign-off" is the
+`signoff` command; the other figures come from the project's own scripts
+under `scripts/` (`make measure` on the same layouts). The targets and
+results are listed below.
 
 | Target | Specification | Measured | Run or source |
 |---|---|---|---|
-| Throughput, 2^24 points | at most 11,300,000 cycles | 11,184,811 | bench run `test=workload` (sign-off bench) |
-| Setup at SS, 714 ps, 5 % OCV | slack >= 0 | partition +3.6 ps; top +10.1 ps (a link input; +30.2 ps between registers) | sign-off slack, runs 018 and 020 |
-| Hold at FF | slack >= 0 | partition +6.4 ps; top +13.0 ps (shift), +16.4 ps (func) | sign-off slack, runs 018 and 020 |
+| Throughput, 2^24 points | at most 11,300,000 cycles | 11,184,811 | sign-off bench (`test=workload`), run 020 |
+| Setup at SS, 714 ps, 5 % OCV (10 % on the macros) | slack >= 0 | partition +3.6 ps; top +10.1 ps (a link input; +30.2 ps between registers) (estimate) | sign-off slack, runs 018 and 020 |
+| Hold at FF | slack >= 0 | partition +6.4 ps; top +13.0 ps (shift), +16.4 ps (func) (estimate) | sign-off slack, runs 018 and 020 |
 | Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints and met at every corner and mode | sign-off sdc and slack, run 020 |
 | Port register skew | within 35.7 ps of the mean | all 777 within; worst 20.0 ps at SS | sign-off clocks, run 020 |
-| Clock insertion, flat | at most 640 ps | 575 ps (partition alone 238 ps of its 290) | `scripts/clock_tree.tcl`, run 020 |
-| Clock skew, flat | at most 120 ps | 66.5 ps (the spine's registers clock about 70 ps before the partitions') | same |
-| Idle power | at most 15 % of full load | 1.8 % | `scripts/power_ratio.py`, run 020 |
-| Three partitions busy | at most 60 % of full load | 48.4 % | same |
-| Flops behind clock gates | at least 92 % | 96.1 % of 50,094 | `scripts/gate_share.py`, same layouts |
-| SRAM enabled while idle | never | never in any bench run; checked at the macro pins by the bench with probes | sign-off bench and extra bench |
-| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 1.489 % VDD, 1.093 % VSS, with the partitions at their own power | sign-off ir, runs 018 and 020 |
+| Clock insertion, flat | at most 640 ps | 575 ps (partition alone 238 ps of its 290) (estimate) | `scripts/clock_tree.tcl`, run 020 |
+| Clock skew, flat | at most 120 ps | 66.5 ps (the spine's registers clock about 70 ps before the partitions') (estimate) | same |
+| Idle power | at most 15 % of full load | 1.8 % (standard cells, typical corner) | `scripts/power_ratio.py`, run 020 |
+| Three partitions busy | at most 60 % of full load | 48.4 % (standard cells, typical corner) | same |
+| Flops behind clock gates | at least 92 % | 96.1 % of 50,094 | `scripts/gate_share.py`, run 020 |
+| SRAM enabled while idle | never | never in any bench run; checked at the macro pins by the bench with probes | sign-off bench and extra bench, run 020 |
+| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 1.489 % VDD, 1.093 % VSS, with the partitions at their own power (estimate) | sign-off ir, run 020 |
 | SLVT share | at most 28 % of cells | 13.3 % | `scripts/slvt_share.py`, run 020 |
 | BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, runs 018 and 020 |
-| Partition utilization | 62 % | 59.5 % | sign-off placement, run 018 |
-| Placed cells | about 336,000 | 332,875 (6 x 45,678 + 58,807) | runs 018 and 020 |
-| Router DRC / LVS | clean | 0 router violations and LVS pass at both levels | sign-off routing, lvs, runs 018 and 020 |
-| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (run 018), and on 108 more in two other draws (run 016); top pass on 394 of 1,968 windows in each of two draws (run 020: the default and `--seed 1`; the same on run 019), and in three draws on run 018's layout; before run 018, three draws found 633 to 1,591 M4 width markers on the partition's via pads | sign-off drc, runs 018 and 020 |
-| Coverage | 90 % lines and branches | passes at both levels | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, runs 018 and 020 |
-| Equivalence of final netlists | proved | both levels proved | sign-off equiv, runs 018 and 020 |
-| Flat timing across both levels | slack >= 0 | setup +4.5 ps at SS and hold +8.7 ps at FF, every mode and corner | `scripts/flat_timing.tcl`, run 020 |
-| Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh` |
+| Partition utilization | 62 % | 59.5 % (the floorplan check accepts 55 to 65 %) | sign-off placement, run 020 |
+| Placed cells | about 336,000 | 332,875 (6 x 45,678 + 58,807) | runs 011 and 020 |
+| Router DRC / LVS | clean | 0 router violations and LVS pass at both levels, with the limits of section 2 | sign-off routing, lvs, runs 018 and 020 |
+| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (runs 018 and 020), and on 108 more in two other draws before the via pad change (run 016). Top pass on 394 of 1,968 windows in each of two draws, on the layouts of runs 018, 019 and 020. Before run 018, three draws found 633 to 1,591 M4 width markers on the partition's via pads | sign-off drc, runs 018 to 020 |
+| Coverage | 90 % lines and branches | partition 99.5 % lines, 99.7 % branches; top 99.5 % and 99.3 % | sign-off coverage, run 020 |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, run 020 |
+| Equivalence of final netlists | proved | both levels proved with scan_en = 0 and test_mode = 0, scan outputs not compared | sign-off equiv, runs 018 and 020 |
+| Flat timing across both levels | slack >= 0 | setup +4.5 ps at SS and hold +8.7 ps at FF, every mode and corner (estimate) | `scripts/flat_timing.tcl`, run 020 |
+| Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh`, run 020 |
 
-## Closed and open
+The figures marked as estimates rest on the Liberty of the SRAM macros
+(fakeram_256x128, fakeram_256x64 and fakeregfile_64x64), which the kit gives
+for the typical corner only and which is used at the slow and fast corners
+as well. The partition's constraints derate the macros by 10 % in place of
+5 % for that reason. The top's sign-off times each partition through the
+partition's own Liberty views, and the drop counts the macros' power from
+their typical Liberty. The power ratios count standard cells only, at the
+typical corner, so they do not rest on the macro model.
+
+## 2 What the sign-off leaves out
+
+The sign-off prints a note for what each check leaves out, and the notes
+that matter to the block owner and to chip integration are listed below
+(the top's release run and the partition's `make signoff` on commit 8d0a3c2,
+run 020).
+
+| Check | Left out |
+|---|---|
+| equiv, rtl | compared only with scan_en = 0 and test_mode = 0, and the scan outputs are not compared |
+| lvs | ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and no device is extracted. In the partition the macros are black boxes taken as their LEF pins, and the top traces each partition to its pins without checking inside |
+| drc | the deck runs on a sample of windows (54 of the partition's 270, 394 of the top's 1,968), and `--seed` draws others. Markers in rules that stock blocks break too are not judged (47,712 in 11 rules in the partition, 503,373 in 15 at the top). In the partition the macros are black boxes taken as their LEF pins |
+| antenna | not applicable, because the kit has no antenna rules |
+| ir | static, with ideal supplies (the partition's M6 supply pin shapes, the top's bump points) |
+| power | activity comes from a run without cell delays, so glitch power is left out. The macros' power is only what their Liberty states, so power and drop are estimates. At the top each partition counts with the 79.53 mW of its own run |
+| slack | partition paths that touch the macros are estimates, since the macros' timing views are typical only. The top is timed by the partition's Liberty views, not flat, and the own flat timing check stands in |
+| corners | one set of RC rules serves the slow and the fast corner |
+| crossings | structure only. Gray coding, pulse widths and the data's stability are left to the bench, and shift mode is not searched |
+| frozen, rebuilt, faults | not applicable, because the configuration freezes nothing, lists no rebuilt view and lists no fault for the run |
+| levels, goals | not applicable in the partition, because no macro in it is a hardened block and its configuration gives no goal a bound |
+| lock | not applicable in `make signoff` on a clean checkout, where there is no locked copy of the limits, so nothing was compared. It passed in the release runs |
+
+## 3 Closed and open
 
 Closed in this state of the design:
 
-- Specification (`doc/plan.rst`) with the frozen outline, interface
-  (`doc/interface.rst`), integration notes and the review table with findings
-  R1 to R24 and N1 to N9.
+- Engine specification with the frozen outline, interface specification,
+  chip integration notes and the design review table with findings R1 to R24
+  and N1 to N9.
 - Python reference model with its tests, including the multi-pass transform
   against the direct one and the pass-root rule.
 - Full RTL of both levels at MUL_WIDTH 64, chosen because the placed total is
@@ -79,16 +110,17 @@ Closed in this state of the design:
 - Top layout from a clean build with the link registers in the spine, as the
   specification places them: whole sign-off passes (run 020), with setup,
   hold, port budgets and port skew met in every mode and corner, static drop
-  within its share on both nets, no router violation, LVS, equivalence,
-  gate-level runs and the rule deck passing. The vias from the partition's
-  straps onto the SRAM supply bars have 72 nm M4 pads, since the 96 nm pads
-  that the grid generator draws broke the M4 width rule wherever the
-  partition stands as a block (run 018). A placement round
-  on the routed top moves the one link register that placement leaves far
-  west of the spine into it, and the spine's large clock buffers off the
-  edge strips that the rails feed from one side.
-- Flat timing across both levels (own check) in every mode and corner
-  (run 019): the spine's trees start two delay buffers later, within about
+  within its share on both nets (estimates, section 1), no router violation,
+  and LVS, equivalence, gate-level runs and the rule deck passing within the
+  limits of section 2. The vias from the partition's straps onto the SRAM
+  supply bars have 72 nm M4 pads, since the 96 nm pads that the grid
+  generator draws broke the M4 width rule wherever the partition stands as a
+  block (run 018). A placement round on the routed top moves the one link
+  register that placement leaves far west of the spine into it, and the
+  spine's large clock buffers off the edge strips that the rails feed from
+  one side.
+- Flat timing across both levels (own check, an estimate) in every mode and
+  corner (run 019): the spine's trees start two delay buffers later, within about
   70 ps of the partitions' registers, the APB tree one delay cell later to
   match them in shift, and a round on the routed top removes surplus hold
   cells from the link inputs.
@@ -108,24 +140,25 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   may not reach. The sign-off's proofs, which could prove the third equivalent
   and set the first aside as an idle macro-pin change, end undecided at a
   CPU limit of 20 s, and `patience = 10` left that limit as it was (a
-  mutants run on commit bda4ed1, 25 of 30 again, and the same in a repeated
-  release run on commit 26a1389, run 020). The row is therefore
+  mutants run with `patience = 10` on commit 26a1389 caught 25 of 30 again,
+  as did the repeated release run on that commit, run 020). The row is therefore
   marked as a fault of the command, and the macro-pin bench stands in. The
   other two survivors differ in no state that a legal input
   reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
   half only after reading group 0) and the ingress lane pair (the fill
   counter is 0 at every column start). The regular run passes.
-- Thin margins, met but not wide: the partition's setup at SS is +3.6 ps
-  (a scan input against its budget, run 018; its own flat check reads
-  +0.1 ps on the same budgets), and flat setup at SS +4.5 ps (a link input,
-  run 020).
+- Thin margins, met but not wide, and both estimates (section 1): the
+  partition's setup at SS is +3.6 ps (a scan input against its budget,
+  run 018, and its own flat check reads +0.1 ps on the same budgets), and
+  flat setup at SS is +4.5 ps (a link input, run 020).
 - Write-back starvation with one partition and sparse input (review case N9)
   costs one cycle in a few 8-column windows in the partition testbench's
-  sweep; the top's single run now checks the rate of a sparse-input job over
-  78 columns, which meets it.
+  sweep with `+gap=35`, which is not among the committed runs. The top's
+  single run checks the rate of a sparse-input job over 78 columns, which
+  meets it.
 - The locked planned cell counts are twice the specification's estimates.
 
-## RTL freeze
+## 4 RTL freeze
 
 RTL freeze is declared at commit 9aa2c47. The last changes were the input
 link taking each beat on every datapath clock edge, which removed in_valid's
@@ -135,11 +168,13 @@ random start needed. Later RTL changes need a reason from a report, a review
 or a failing test. The frozen outline is 403.056 x 475.632 um for the die and
 176.256 x 142.56 um for each partition (section 7.1 of the specification).
 
-## Layout of the repository
+## 5 Layout of the repository
+
+The folders of the repository are listed below.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, integration notes, review table, layout pictures |
+| `doc/` | engine and interface specifications, chip integration notes, design review, layout pictures |
 | `model/` | Python reference model and its unit tests |
 | `rtl/` | SystemVerilog of both levels; macro models in `rtl/models/` |
 | `tb/` | self-checking engine testbench (twelve runs) |
@@ -151,11 +186,11 @@ or a failing test. The frozen outline is 403.056 x 475.632 um for the die and
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 
-## Building and testing
+## 6 Building and testing
 
-The project needs the installed tools named in `tools/README.rst`, the
-OpenROAD flow's ASAP7 platform, Python 3, and the sign-off command `signoff`,
-which judges every level. The test command, which CI runs, is:
+The project needs the installed tools that the Tools README in `tools/`
+names, the OpenROAD flow's ASAP7 platform, Python 3, and the sign-off command
+`signoff`, which judges every level. The test command, which CI runs, is:
 
     make ci
 
@@ -163,9 +198,9 @@ It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check and the routed-layout checks, and fails on anything that
 `signoff/pending` does not list. On a clean checkout of commit 23fac51 with an
-empty HOME and no other environment than PATH it passed all 15 steps in 24
+empty HOME and no other environment than PATH it passed all 15 steps in 23.5
 minutes, and rebuilt both levels' final DEF identical to the layouts judged
-above (run 020). Other targets:
+above (run 020). The other make targets and scripts are listed below.
 
 | Target | Does |
 |---|---|
