@@ -51,10 +51,12 @@ R6    The sizes left out scan, hold, clock-tree and     serious   Partition 185 
       repair cells. A partition came to about 63,000              um. MUL_WIDTH is set on the placed total.   record
       placed cells and 68 % utilization in 170 x 150
       um.
-R7    Clock-gate enables reset to 0 before the logic    serious   The synchronized reset is ORed into every   bench runs test=reset_clk,
-      behind them saw reset, so partition control kept            gate enable. The minimum reset length       test=reset_apb and
-      its power-up state and gated clocks stayed                  covers synchronizer, gate latch and reset   test=reset_both, also at further
-      unknown in four-state simulation.                           pipelines.                                  seeds in the four-state simulator,
+R7    Clock-gate enables reset to 0 before the logic    serious   The synchronized reset is ORed into every   own four-state reset check
+      behind them saw reset, so partition control kept            gate enable. The minimum reset length       (tests/reset, both levels from
+      its power-up state and gated clocks stayed                  covers synchronizer, gate latch and reset   power-up); bench runs
+      unknown in four-state simulation.                           pipelines.                                  test=reset_clk, test=reset_apb and
+                                                                                                              test=reset_both, also at further
+                                                                                                              seeds in the four-state simulator,
                                                                                                               where the bench checks irq,
                                                                                                               in_credit, out_valid, pready,
                                                                                                               pslverr and prdata for unknown
@@ -109,12 +111,11 @@ R21   A pass whose column count is not a multiple of    serious   Each pass star
       three ends on a partial beat. The next pass's               ignored on input and zero on output, and    test_link.LinkPackingTestR21,
       alignment was undefined, and an output side                 the last beat is sent at once.              bench runs test=small and
       waiting to fill that beat never sent it.                                                                test=multipass
-R22   At a pass start the twiddle writes reached        serious   Twiddle writes count as work and open the   bench run test=multipass, the
-      partitions whose gates were closed for lack of              gate a cycle ahead. The gate stays open     reset runs at further seeds in the
-      work, and were lost. A partition gated right                until egress drains, and the spine masks    four-state simulator with the
-      after its last egress could leave its last beat             each result bus.                            bench's checks for unknown control
-      on the result bus.                                                                                      outputs (R7), result-bus assertion
-                                                                                                              in every run
+R22   At a pass start the twiddle writes reached        serious   Twiddle writes count as work and open the   bench run test=multipass, the own
+      partitions whose gates were closed for lack of              gate a cycle ahead. The gate stays open     four-state reset check and the
+      work, and were lost. A partition gated right                until egress drains, and the spine masks    reset runs at further seeds in the
+      after its last egress could leave its last beat             each result bus.                            four-state simulator (R7),
+      on the result bus.                                                                                      result-bus assertion in every run
 R23   A column started without a result slot could      lesser    Stage one starts a column only with a       bench runs test=stalls and
       stall the multiplier within the column, while               result slot reserved.                       test=single
       the twiddle read data is not registered.

@@ -17,7 +17,7 @@ CLOCK_SKEW_PS           := 120
 PART_CLOCK_INSERTION_PS := 290
 
 MEASURE_TARGETS := gate-share slvt-share scan-shift-part scan-shift-top clock-tree-part clock-tree \
-                   flat-timing-part flat-timing power-ratio
+                   flat-timing-part flat-timing power-ratio reset-unknowns
 .PHONY: measure measure-netlists $(MEASURE_TARGETS) $(MEASURE_LEVELS:%=measure-netlist-%)
 
 # Every measurement runs, and the summary names those that failed
@@ -137,3 +137,12 @@ power-ratio: measure-netlists
 	    --netlist $(call level_netlist,ntt_top) --block ntt_part $(call level_netlist,ntt_part) \
 	    --models $(MEASURE_MACROS:%=rtl/models/%.sv) --lef $(MEASURE_LEFS) \
 	    --session "$(LAYOUT)" --work $(MEASURE)/power
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset
+# ----------------------------------------------------------------------------
+
+# Four-state runs of each level's RTL from power-up, with its resets at their
+# minimum length and every input idle
+reset-unknowns:
+	RESET_WORK=$(MEASURE)/reset tests/reset/run.sh

@@ -57,6 +57,7 @@ results are listed below.
 | Equivalence of final netlists | proved | both levels proved with scan_en = 0 and test_mode = 0, scan outputs not compared | sign-off equiv, runs 018 and 020 |
 | Flat timing across both levels | slack >= 0 | setup +4.5 ps at SS and hold +8.7 ps at FF, every mode and corner (estimate) | `scripts/flat_timing.tcl`, run 020 |
 | Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh`, run 020 |
+| Control outputs after reset | never unknown (four-state simulation) | known at every clock edge after each level's resets of minimum length, RTL of both levels | `tests/reset/run.sh`, run 021 |
 
 The figures marked as estimates rest on the Liberty of the SRAM macros
 (fakeram_256x128, fakeram_256x64 and fakeregfile_64x64), which the kit gives
@@ -206,7 +207,7 @@ above (run 020). The other make targets and scripts are listed below.
 |---|---|
 | `make BLOCK=ntt_part all` | partition from RTL to GDS and views |
 | `make BLOCK=ntt_top all` | top (builds the partition views first) |
-| `make measure` | own checks: gate share, SLVT share, scan shift, clock tree, flat timing, power ratios |
+| `make measure` | own checks: gate share, SLVT share, scan shift, clock tree, flat timing, power ratios, control outputs after reset |
 | `make signoff` | both levels rebuilt and judged by the sign-off command, then the own checks |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `python3 -m unittest discover -s model` | reference model tests |
