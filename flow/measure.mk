@@ -41,6 +41,7 @@ measure:
 # A level's layout may be taken from another build folder, for a trial
 level_build   = $(or $(MEASURE_BUILD_$(1)),build/$(1))
 level_layout  = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,$(call level_build,$(1))/$(stage).odb)))
+level_stages  = $(wildcard $(foreach stage,2_floorplan 3_place 4_cts 5_route,$(call level_build,$(1))/$(stage).odb))
 level_netlist = $(MEASURE)/$(1)/final.v
 level_spef    = $(wildcard $(MEASURE)/$(1)/final.spef)
 
@@ -52,7 +53,13 @@ $(MEASURE_LEVELS:%=measure-netlist-%): measure-netlist-%:
 	@layout=$(call level_layout,$*); stage=$(call level_build,$*)/$$(basename "$$layout" .odb); \
 	if [ -z "$$layout" ]; then \
 	    echo "Error: $* has no layout database under $(call level_build,$*)"; exit 1; \
-	elif [ -f $$stage.v ]; then \
+	fi; \
+	for earlier in $(call level_stages,$*); do \
+	    if [ $$earlier -nt $$layout ]; then \
+	        echo "Error: $$earlier is newer than $$layout, which is therefore stale"; exit 1; \
+	    fi; \
+	done; \
+	if [ -f $$stage.v ]; then \
 	    cp $$stage.v $(MEASURE)/$*/final.v; \
 	else \
 	    MEASURE_LAYOUT=$$layout MEASURE_NETLIST=$(MEASURE)/$*/final.v \
@@ -102,7 +109,7 @@ require_spef = @test -n "$(call level_spef,$(1))" || { echo "Error: $(1) is not 
 clock_run = MEASURE_MODE=func MEASURE_CORNER=$(1) MEASURE_LIBS="$(call corner_libs,$(1))" MEASURE_CLOCK=clk \
     MEASURE_FIGURE=$(2) MEASURE_MAX_INSERTION_PS=$(3) MEASURE_MAX_SKEW_PS=$(CLOCK_SKEW_PS) \
     $(LAYOUT) -log $(MEASURE)/$(2)_$(1).log scripts/clock_tree.tcl > /dev/null || status=1; \
-    grep -E "^(Group|ntt_|u_part|Latest|Earliest|Spread|FIGURE|PASS|FAIL|Error)" $(MEASURE)/$(2)_$(1).log;
+    grep -E "^(Group|ntt_|u_part|Other|Latest|Earliest|Spread|FIGURE|PASS|FAIL|Error|\[ERROR)" $(MEASURE)/$(2)_$(1).log;
 
 clock-tree-part: measure-netlist-ntt_part
 	$(call require_spef,ntt_part,part_clock)
@@ -115,7 +122,7 @@ clock-tree: measure-netlists
 
 timing_run = MEASURE_MODE=$(1) MEASURE_CORNER=$(2) MEASURE_LIBS="$(call corner_libs,$(2))" MEASURE_FIGURE=$(3) \
     $(LAYOUT) -log $(MEASURE)/$(3)_$(1)_$(2).log scripts/flat_timing.tcl > /dev/null || status=1; \
-    grep -E "^Error" $(MEASURE)/$(3)_$(1)_$(2).log; sed -n '/^Launch /,$$p' $(MEASURE)/$(3)_$(1)_$(2).log | grep -v -e "^$$" -e "^\[WARNING";
+    grep -E "^(Error|\[ERROR)" $(MEASURE)/$(3)_$(1)_$(2).log; sed -n '/^Launch /,$$p' $(MEASURE)/$(3)_$(1)_$(2).log | grep -v -e "^$$" -e "^\[WARNING";
 
 flat-timing-part: measure-netlist-ntt_part
 	$(call require_spef,ntt_part,part_flat)

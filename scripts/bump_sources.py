@@ -45,7 +45,11 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the written file instead")
     args = parser.parse_args()
 
-    width, height = outline(args.setup)
+    try:
+        width, height = outline(args.setup)
+    except (OSError, KeyError) as error:
+        print(f"FAIL bump_sources: no outline in {args.setup} ({error})")
+        return 1
 
     # VDD bumps on a lattice centred on the die, VSS half a pitch off in x and y
     first_vdd = (width / 2 % PITCH, height / 2 % PITCH)
@@ -79,12 +83,12 @@ def main():
         try:
             written = open(args.output).read()
         except OSError as error:
-            print(f"bump_sources.py: {error}")
+            print(f"FAIL bump_sources: {error}")
             return 1
         if written != text:
-            print(f"bump_sources.py: {args.output} is not that of the outline in {args.setup}; run scripts/bump_sources.py")
+            print(f"FAIL bump_sources: {args.output} is not that of the outline in {args.setup}; run scripts/bump_sources.py")
             return 1
-        print(f"bump_sources.py: {args.output} matches the {width:g} x {height:g} um outline")
+        print(f"PASS bump_sources: {args.output} matches the {width:g} x {height:g} um outline")
         return 0
     with open(args.output, "w") as stream:
         stream.write(text)

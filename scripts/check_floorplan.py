@@ -252,8 +252,16 @@ def check_keepouts(design, sizes, settings):
     if "halo" not in settings and not any("halo" in entry for entry in macros.values()):
         return False, "no macro halo in the settings or on the macros"
     faults = []
+    cells = {name: cell for name, cell in design["components"].items()
+             if name not in macros and not matches(cell["master"], SKIPPED_CELLS)}
+    unsized = sorted({cell["master"] for cell in list(cells.values()) + list(macros.values())
+                      if cell["master"] not in sizes})
+    if unsized:
+        faults.append("no LEF size for " + ", ".join(unsized[:5]))
+    faults += [f"{name} not placed" for name, entry in list(macros.items()) + list(cells.items())
+               if not entry["placed"]]
     for name, entry in macros.items():
-        if not entry["placed"]:
+        if not entry["placed"] or entry["master"] not in sizes:
             continue
         if "halo" in entry:
             left, bottom, right, top = entry["halo"]
@@ -262,10 +270,8 @@ def check_keepouts(design, sizes, settings):
             bottom = top = settings["halo"][1]
         box = box_of(entry, sizes)
         zone = [box[0] - left, box[1] - bottom, box[2] + right, box[3] + top]
-        for other, cell in design["components"].items():
-            if other in macros or not cell["placed"] or matches(cell["master"], SKIPPED_CELLS):
-                continue
-            if cell["master"] not in sizes:
+        for other, cell in cells.items():
+            if not cell["placed"] or cell["master"] not in sizes:
                 continue
             cell_box = box_of(cell, sizes)
             if cell_box[0] < zone[2] and cell_box[2] > zone[0] and cell_box[1] < zone[3] and cell_box[3] > zone[1]:
@@ -295,7 +301,9 @@ def check_pins(design, target):
         if number is None or number > top:
             faults.append(f"{name} on {pin['layer']}")
     clock = target["clock_pin"]
-    if clock and clock in signal and signal[clock]["y"] is not None:
+    if clock and clock not in signal:
+        faults.append(f"no {clock} pin")
+    elif clock and signal[clock]["y"] is not None:
         highest = max(pin["y"] for pin in signal.values() if pin["y"] is not None)
         if signal[clock]["y"] < highest:
             faults.append(f"{clock} is not the northernmost pin of its edge")
@@ -315,7 +323,13 @@ def check_layers(design, target, settings):
     above = sorted(layer for layer in design["wire_layers"] if (layer_number(layer) or 0) > top)
     if above:
         faults.append("signal wires on " + ", ".join(above))
-    return not faults, "; ".join(faults) or f"signal routing up to {target['top_layer']}"
+    # A placed DEF has no wires, so only the settings can be held to the target
+    if design["wire_layers"]:
+        scope = f"settings and wires on {len(design['wire_layers'])} layers checked"
+    else:
+        scope = "settings checked, wires not checked on a placed DEF"
+    return not faults, "; ".join(faults + [scope]) if faults else \
+        f"signal routing up to {target['top_layer']} ({scope})"
 
 
 def check_partitions(design, sizes):

@@ -15,18 +15,39 @@ set figure        [lindex [env_words MEASURE_FIGURE] 0]
 
 # Register clock pins and every clock pin of the macros. Clock gates are part
 # of the tree, not sinks.
-set sinks {}
-foreach pin [all_registers -clock $clock -clock_pins] {
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
     if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        dict set sinks [get_full_name $pin] $pin
+        dict set clock_pins [get_full_name $pin] $pin
     }
 }
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*" *] {
+    set master [get_property $macro ref_name]
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
-        if {[get_property $pin is_clock]} {
-            dict set sinks [get_full_name $pin] $pin
+        if {[get_property [get_lib_pins $master/[get_property $pin lib_pin_name]] is_clock]} {
+            dict set clock_pins [get_full_name $pin] $pin
         }
     }
+}
+
+# Pins by the clocks that reach them
+set sinks {}
+set other_clocks {}
+set no_clock {}
+dict for {name pin} $clock_pins {
+    set names [lsort [lmap reaching [get_property $pin clocks] {get_name $reaching}]]
+    if {$clock in $names} {
+        dict set sinks $name $pin
+    } elseif {[llength $names]} {
+        dict incr other_clocks [join $names +]
+    } else {
+        lappend no_clock $name
+    }
+}
+if {[llength $no_clock]} {
+    puts [format "FAIL %s: %d register or macro clock pins are reached by no clock, for example %s" \
+        $figure [llength $no_clock] [lindex $no_clock 0]]
+    exit 1
 }
 if {![dict size $sinks]} {
     fail "no register or macro is clocked by $clock"
@@ -86,6 +107,9 @@ puts [format "%-12s %8s %10s %10s" Group Sinks "Min (ps)" "Max (ps)"]
 foreach group [lsort [dict keys $groups]] {
     lassign [dict get $groups $group] count low high
     puts [format "%-12s %8d %10.1f %10.1f" $group $count $low $high]
+}
+dict for {names count} $other_clocks {
+    puts [format "Other clock  %8d sinks on %s, not measured" $count $names]
 }
 puts ""
 puts [format "Latest sink    %7.1f ps  %s" $last_arrival $last_name]

@@ -18,7 +18,40 @@ if {$mode eq "shift"} {
 # Constraints as read
 # ----------------------------------------------------------------------------
 
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops
+# Every check runs, and a finding fails unless it is listed here
+set expected {}
+# apb_paddr[1:0] and apb_pprot have no load (word addresses, ignored protection), so each is an endpoint without a check.
+dict set expected ntt_top -unconstrained_endpoints {apb_paddr[0] apb_paddr[1] apb_pprot[0] apb_pprot[1] apb_pprot[2]}
+# The asynchronous resets are bounded by set_max_delay from their ports instead of an input delay.
+dict set expected ntt_top -no_input_delay {rst_n presetn}
+
+set setup_faults {}
+set setup_known {}
+foreach check {-no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints
+               -loops -generated_clocks -clock_gating} {
+    with_output_to_variable found {set clean [check_setup -verbose $check]}
+    if {$clean} {
+        continue
+    }
+    set items {}
+    foreach line [split $found "\n"] {
+        if {[regexp {^\s+(\S.*)$} $line -> item]} {
+            lappend items [string trim $item]
+        }
+    }
+    if {![llength $items]} {
+        lappend setup_faults "$check: [string trim $found]"
+        continue
+    }
+    set allowed [expr {[dict exists $expected $top $check] ? [dict get $expected $top $check] : {}}]
+    foreach item $items {
+        if {$item in $allowed} {
+            lappend setup_known "$check $item"
+        } else {
+            lappend setup_faults "$check $item"
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Worst paths
@@ -59,8 +92,20 @@ puts [format "%-6s %-6s %12.1f %12.1f %12.1f %12.1f" $mode $corner $setup $setup
 puts ""
 puts [format "FIGURE %s_setup_%s_%s_ps %.1f" $figure $mode $corner $setup]
 puts [format "FIGURE %s_hold_%s_%s_ps %.1f" $figure $mode $corner $hold]
+if {[llength $setup_known]} {
+    puts "Expected constraint findings: [join $setup_known {, }]"
+}
+set failed 0
+if {[llength $setup_faults]} {
+    puts [format "FAIL %s %s %s: %d constraint findings, such as %s" $figure $mode $corner \
+        [llength $setup_faults] [join [lrange $setup_faults 0 4] {, }]]
+    set failed 1
+}
 if {$setup < 0 || $hold < 0} {
     puts [format "FAIL %s %s %s: setup %.1f ps, hold %.1f ps" $figure $mode $corner $setup $hold]
+    set failed 1
+}
+if {$failed} {
     exit 1
 }
 puts [format "PASS %s %s %s: setup %.1f ps, hold %.1f ps" $figure $mode $corner $setup $hold]

@@ -42,6 +42,8 @@ def trace(graph, roots):
             elif GATE.match(master):
                 if pin == "CLK":
                     pending.append((graph.pins[index]["GCLK"], True))
+                else:
+                    data_pins.append((index, pin))
             elif REGISTER.match(master):
                 if pin == "CLK":
                     registers.setdefault(index, set()).add(gated)
@@ -181,7 +183,7 @@ def main():
         print(f"\n{master} alone, from its own clock pin: {gated} of {total} registers "
               f"({100.0 * gated / total:.2f}%) behind its own gates")
     if data_pins:
-        print(f"\nWarning: a clock reaches {len(data_pins)} data pins, for example "
+        print(f"\nError: a clock reaches {len(data_pins)} data pins, for example "
               f"{top.name(data_pins[0][0])} {data_pins[0][1]}")
 
     if args.report:
@@ -194,6 +196,9 @@ def main():
         return 1
     share = 100.0 * tally.gated() / total
     print(f"\nFIGURE gate_share_pct {share:.2f}")
+    if data_pins:
+        print(f"FAIL gate_share: a clock reaches {len(data_pins)} data pins")
+        return 1
     if share >= MIN_SHARE_PCT:
         print(f"PASS gate_share: {share:.2f} % of {total} registers behind clock gates "
               f"(at least {MIN_SHARE_PCT:.0f} %)")

@@ -112,8 +112,12 @@ def read_saif(path):
             elif child[0] == "NET":
                 nets = scopes.setdefault(path_names, {})
                 for entry in child[1:]:
-                    values = {field[0]: int(field[1]) for field in entry[1:] if isinstance(field, list)}
-                    nets[unescape(entry[0])] = tuple(values.get(key, 0) for key in ("T0", "T1", "TX", "TC"))
+                    try:
+                        values = {field[0]: int(field[1]) for field in entry[1:] if isinstance(field, list)}
+                        nets[unescape(entry[0])] = tuple(values[key] for key in ("T0", "T1", "TX", "TC"))
+                    except (KeyError, IndexError, ValueError, TypeError):
+                        raise PowerError(f"{path}: a net of {'/'.join(path_names)} lacks a T0, T1, TX or TC "
+                                         f"count: {entry}")
 
     for field in stack[0][0][1:]:
         if isinstance(field, list) and field and field[0] in ("TIMESCALE", "DURATION"):
@@ -214,7 +218,7 @@ def power_of(session, saif, scope, log):
         if match:
             groups[match.group(1)] = float(match.group(5))
     annotated = re.search(r"Annotated (\d+) pin activities", text)
-    if "Total" not in groups or "Macro" not in groups or not annotated:
+    if any(group not in groups for group in ("Total", "Macro", "Pad")) or not annotated:
         raise PowerError(f"no power report in {log}")
     return groups, int(annotated.group(1))
 
@@ -291,9 +295,11 @@ def main():
             pins = work / f"{test}.pins.saif"
             duration, written, missing = pin_saif(saif, pins, top_graph, block_graphs, bench_top, args.instance)
             groups, annotated = power_of(args.session, pins, f"{bench_top}/{args.instance}", work / f"{test}.power.log")
-            if annotated < 0.95 * written or missing > 0.05 * (written + missing):
-                raise PowerError(f"+test={test}: activity of {annotated} pins read, of {written + missing}")
-            cells = groups["Total"] - groups["Macro"] - groups.get("Pad", 0.0)
+            # No pin without activity
+            if missing or annotated != written:
+                raise PowerError(f"+test={test}: {missing} cell pins without activity, and {annotated} "
+                                 f"of {written} pin activities read")
+            cells = groups["Total"] - groups["Macro"] - groups["Pad"]
             results[test] = (window, duration, cells, groups["Macro"], annotated, written + missing)
     except (netlist.NetlistError, PowerError, OSError) as error:
         netlist.fail(str(error))

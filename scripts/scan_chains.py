@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 import netlist
 
@@ -15,6 +16,8 @@ LATCH = re.compile(r"^(DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PORT_BIT = re.compile(r"^(\w+)\[(\d+)\]$")
+SYNCHRONIZER = "reset_sync"
+RTL = Path(__file__).resolve().parent.parent / "rtl"
 
 
 class ChainError(Exception):
@@ -114,6 +117,39 @@ def chains_of(graph, block_chains):
     return chains
 
 
+def rtl_instances(rtl_dir):
+    """Instances of each RTL module: {module: [(master, instance)]}."""
+    modules = {}
+    for path in sorted(Path(rtl_dir).glob("*.sv")):
+        text = re.sub(r"//[^\n]*", "", path.read_text())
+        for name, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+            modules[name] = re.findall(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\(\s*\.", body, re.M | re.S)
+    return modules
+
+
+def synchronizer_flops(rtl_dir, top):
+    """Flops of every reset synchronizer below the top: {path: master}."""
+    modules = rtl_instances(rtl_dir)
+    if SYNCHRONIZER not in modules or top not in modules:
+        raise ChainError(f"{rtl_dir} holds no module {SYNCHRONIZER} or {top}")
+    flops = {}
+    pending = [(top, "")]
+    while pending:
+        module, path = pending.pop()
+        for master, instance in modules[module]:
+            if master == SYNCHRONIZER:
+                for cell, flop in modules[master]:
+                    if FLOP.match(cell):
+                        flops[f"{path}{instance}.{flop}"] = cell
+            elif master in modules:
+                pending.append((master, f"{path}{instance}."))
+    return flops
+
+
+def cell_kind(master):
+    return re.sub(r"_ASAP7_75t_(R|L|SL)$", "", master)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace every scan chain of a level")
     parser.add_argument("netlist", help="structural Verilog of the level")
@@ -122,6 +158,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--plusargs", help="file for the bench: chain count, lengths and inversions")
     parser.add_argument("--report", help="flops of each chain in shift order")
+    parser.add_argument("--rtl", default=str(RTL), help="RTL folder, for the reset synchronizers")
     args = parser.parse_args()
 
     try:
@@ -144,7 +181,8 @@ def main():
         top = next(iter(modules.values()))
         graph = netlist.Graph(top, lef_pins, submodules)
         chains = chains_of(graph, block_chains)
-    except (netlist.NetlistError, ChainError) as error:
+        synchronizers = synchronizer_flops(args.rtl, top.name)
+    except (netlist.NetlistError, ChainError, OSError) as error:
         netlist.fail(str(error))
 
     print(f"\n{'Chain':<12} {'End':<12} {'Flops':>6}  {'Polarity':<8}  Lockup latches")
@@ -153,13 +191,25 @@ def main():
         on_chains += sum(1 for member in members if "/" not in member)
         print(f"{start:<12} {end:<12} {length:>6}  {'inverted' if inverted else 'true':<8}  {len(latches)}")
 
-    # Every scan flop of the level must be on a chain
+    # Every scan flop of the level must be on a chain, and every other flop in
+    # a reset synchronizer
     scan_flops = sum(1 for _, master, _ in top.instances if SCAN_FLOP.match(master))
-    other_flops = sum(1 for _, master, _ in top.instances if FLOP.match(master) and not SCAN_FLOP.match(master))
+    other_flops = [(name.lstrip("\\"), master) for name, master, _ in top.instances
+                   if FLOP.match(master) and not SCAN_FLOP.match(master)]
+    stray = [name for name, master in other_flops
+             if name not in synchronizers or cell_kind(master) != cell_kind(synchronizers[name])]
     print(f"\n{on_chains} of {scan_flops} scan flops of {top.name} on the chains; "
-          f"{other_flops} flops without scan (reset synchronizers)")
+          f"{len(other_flops) - len(stray)} flops without scan in reset synchronizers "
+          f"({len(synchronizers)} in the RTL)")
+    failed = 0
     if on_chains != scan_flops:
         print(f"Error: {scan_flops - on_chains} scan flops of {top.name} are on no chain")
+        failed = 1
+    if stray:
+        print(f"Error: {len(stray)} flops of {top.name} have no scan and are not in a reset synchronizer, "
+              f"for example {stray[0]}")
+        failed = 1
+    if failed:
         return 1
 
     if args.plusargs:

@@ -39,7 +39,7 @@ fi
 # shellcheck disable=SC2086
 if ! python3 "$root/scripts/scan_chains.py" "$netlist" "${block_args[@]}" --lef $MEASURE_LEFS \
         --plusargs "$work/chains.plusargs" --report "$work/chains.rpt"; then
-    fail "chains of $netlist could not be traced"
+    fail "chains or unscanned flops of $netlist did not pass the trace"
 fi
 
 # ----------------------------------------------------------------------------

@@ -51,6 +51,7 @@ one_run() {
     "$root/tools/bench_sim.sh" "$work/sim/$name" $(sources "$swap") "$@" \
         +period_ns=$period_ns > "$log" 2>&1
     local status=$?
+    echo $status > "$work/logs/$name.status"
     local last
     last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
@@ -77,18 +78,27 @@ expected=$(( $(echo $tests | wc -w) * $(echo $seeds | wc -w) ))
 passed=$(grep -c '^PASS' "$results")
 grep '^FAIL' "$results"
 
-# A fault that must fail: the reduction's low add loses sum bit 0
+# A fault that must fail: the reduction's low add loses sum bit 0, which
+# the bench must report as a wrong element on a run that ends normally
 faulty=$work/fault/gl_reduce.sv
 mkdir -p "$(dirname "$faulty")"
 sed 's/= {1'"'"'b0, sum\[63:0\]}/= {1'"'"'b0, sum[63:1], 1'"'"'b0}/' "$root/rtl/gl_reduce.sv" > "$faulty"
+fault_verdict='^BENCH FAIL pass [0-9]+ column [0-9]+ element [0-9]+ \(lane [0-9]+\): got [0-9a-f]+, expected [0-9a-f]+$'
 fault_ok=0
 if cmp -s "$faulty" "$root/rtl/gl_reduce.sv"; then
     echo "FAIL  fault copy of gl_reduce.sv not made"
-elif one_run fault_sum "$faulty" +test=workload +seed=1 | grep -q '^FAIL'; then
-    echo "PASS  fault_sum  failed as it must"
-    fault_ok=1
-else
+elif one_run fault_sum "$faulty" +test=workload +seed=1 | grep -q '^PASS'; then
     echo "FAIL  fault_sum  passed, but must fail"
+else
+    fault_log=$work/logs/fault_sum.log
+    fault_status=$(cat "$work/logs/fault_sum.status")
+    fault_last=$(grep -v '^- ' "$fault_log" | grep -v '^\s*$' | tail -n 1)
+    if [ "$fault_status" -eq 0 ] && echo "$fault_last" | grep -qE "$fault_verdict"; then
+        echo "PASS  fault_sum  failed as it must: $fault_last"
+        fault_ok=1
+    else
+        echo "FAIL  fault_sum  failed for another cause (exit $fault_status, last line: $fault_last; see $fault_log)"
+    fi
 fi
 
 echo "$passed of $expected runs passed at seeds $(echo $seeds | cut -d' ' -f1) to $(echo $seeds | awk '{print $NF}')"
