@@ -199,6 +199,14 @@ def main():
     if data_pins:
         print(f"FAIL gate_share: a clock reaches {len(data_pins)} data pins")
         return 1
+
+    # A hardened block is handed over on its own, so it must reach the share without the top's gates
+    for master, (block_total, block_gated) in alone.items():
+        block_share = 100.0 * block_gated / block_total if block_total else 0.0
+        if block_share < MIN_SHARE_PCT:
+            print(f"FAIL gate_share: {master} alone has {block_share:.2f} % of {block_total} registers "
+                  f"behind its own gates, at least {MIN_SHARE_PCT:.0f} % required")
+            return 1
     if share >= MIN_SHARE_PCT:
         print(f"PASS gate_share: {share:.2f} % of {total} registers behind clock gates "
               f"(at least {MIN_SHARE_PCT:.0f} %)")

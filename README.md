@@ -43,7 +43,7 @@ results are listed below.
 | Clock skew, flat | at most 120 ps | 66.5 ps (the spine's registers clock about 70 ps before the partitions') (estimate) | same |
 | Idle power | at most 15 % of full load | 1.8 % (standard cells, typical corner) | `scripts/power_ratio.py`, run 020 |
 | Three partitions busy | at most 60 % of full load | 48.4 % (standard cells, typical corner) | same |
-| Flops behind clock gates | at least 92 % | 96.1 % of 50,094 | `scripts/gate_share.py`, run 020 |
+| Flops behind clock gates | at least 92 % | 96.1 % of 50,094 (the partition alone 98.3 % of 7,189 behind its own gates, also held to 92 %) | `scripts/gate_share.py`, runs 020 and 021 |
 | SRAM enabled while idle | never | never in any bench run; checked at the macro pins by the bench with probes | sign-off bench and extra bench, run 020 |
 | Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 1.489 % VDD, 1.093 % VSS, with the partitions at their own power (estimate) | sign-off ir, run 020 |
 | SLVT share | at most 28 % of cells | 13.3 % | `scripts/slvt_share.py`, run 020 |
