@@ -53,7 +53,7 @@ R6    The sizes left out scan, hold, clock-tree and     serious   Partition 185 
       um.
 R7    Clock-gate enables reset to 0 before the logic    serious   The synchronized reset is ORed into every   own four-state reset check
       behind them saw reset, so partition control kept            gate enable. The minimum reset length       (tests/reset, both levels from
-      its power-up state and gated clocks stayed                  covers synchronizer, gate latch and reset   power-up); bench runs
+      its power-up state and gated clocks stayed                  covers synchronizer, gate latch and reset   power-up) and bench runs
       unknown in four-state simulation.                           pipelines.                                  test=reset_clk, test=reset_apb and
                                                                                                               test=reset_both, also at further
                                                                                                               seeds in the four-state simulator,

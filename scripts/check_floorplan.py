@@ -41,6 +41,7 @@ TARGETS = {
         "chains": 8,
         "lockup_end": False,
         "unscanned": ["DFFASR*"],
+        "unscanned_names": ["*_reset_sync.u_first", "*_reset_sync.u_second"],
     },
 }
 CHANNEL_UM = 12.0
@@ -430,7 +431,10 @@ def check_chains(design, target, settings):
             faults.append(f"chain {chain} does not end on a lockup latch")
         lengths.append(length)
     flops = {name for name, entry in components.items() if matches(entry["master"], FLOPS)}
-    loose = sorted(name for name in flops - scanned if not matches(components[name]["master"], target["unscanned"]))
+    # Only the reset synchronizers' own flops may stay off the chains
+    loose = sorted(name for name in flops - scanned
+                   if not (matches(components[name]["master"], target["unscanned"])
+                           and matches(name, target.get("unscanned_names", []))))
     if loose:
         faults.append(f"{len(loose)} flops off the chains, such as {loose[0]}")
     if len(lengths) == target["chains"] and target["lockup_end"] and max(lengths) > 1.1 * min(lengths) + 1:
