@@ -71,14 +71,40 @@ foreach {path spef} $parasitics {
 }
 
 # A netlist read against parasitics of another run leaves many drivers bare,
-# where a matching pair leaves only unconnected outputs.
-with_output_to_variable annotation {report_parasitic_annotation}
+# where a matching pair leaves only outputs that drive nothing.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
     fail "no count of unannotated drivers"
 }
-set nets [llength [get_nets -hierarchical *]]
-if {$bare > 0.005 * $nets} {
-    fail "$bare drivers have no parasitics, so the netlists and parasitics do not belong together"
+set listed {}
+foreach line [split $annotation "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+        lappend listed $name
+    }
 }
-puts "$bare drivers without parasitics on $nets nets"
+if {[llength $listed] != $bare} {
+    fail "$bare unannotated drivers counted, [llength $listed] listed"
+}
+if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    fail "drivers with part of their parasitics: [lindex [regexp -inline {Found \d+ partially unannotated drivers} $annotation] 0]"
+}
+set loaded {}
+foreach name $listed {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        fail "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+        lappend loaded $name
+    }
+}
+if {[llength $loaded]} {
+    fail "[llength $loaded] drivers with loads have no parasitics, such as [lindex $loaded 0], so the netlists and parasitics do not belong together"
+}
+set nets [llength [get_nets -hierarchical *]]
+puts "$bare drivers without parasitics on $nets nets, none with a load"
 puts "Loaded $top in mode $mode at the $corner corner"
