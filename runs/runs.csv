@@ -19,3 +19,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilizati
 018_via_pads,ntt_top,6_final,12.8,0.0,2.1,0,0,6887.2,52744,0.8235,0.2004,"M4 pads of the partition's vias onto the SRAM supply bars cut from 96 to 72 nm in the partition's final stage; layout stages of run 017; whole sign-off passes at both levels (top 30 checks, partition 28)"
 019_spine_delay,ntt_top,5_route,10.1,0.0,1.1,0,0,7324.7,58800,0.8258,0.1287,"sign-off figures; spine trees behind two delay stages and the APB tree behind six, link_trim round (268 hold cells removed) and scan-step delay cells in the slow shift round; whole top sign-off passes (run with --record), flat timing and all own checks pass"
 020_register_file_scan_steps,ntt_top,6_final,10.1,0.0,13.0,0,0,7325.1,58807,0.8258,0.1286,"sign-off figures; shift_steps round adds 7 delay cells at scan inputs of spine registers fed from the register file (shift hold at FF +1.1 to +13.0 ps); whole top sign-off passes (30 checks, record included), all own checks pass"
+021_router_hooks,ntt_top,5_route,-3.8,-18.8,12.5,0,0,7331.2,58886,0.8258,0.1272,"figures of the routing stage before its repair rounds (sign-off after them: setup +10.1 ps, hold +13.0 ps, 58,807 cells); clean rebuild with the router's own commands in hooks, final DEFs identical to run 020, both levels SIGNOFF PASS"

@@ -10,27 +10,27 @@ about 11.2 million cycles with batches of 16 or more.
 
 ![Routed top of run 020: six partitions beside the spine](doc/ntt_top_layout.png)
 
-`make signoff` on clean checkouts of commits a0d2c79 and 8d0a3c2 (run 020,
-on two machines) rebuilt both levels to GDS, gave SIGNOFF PASS at both
-levels, and every own check passed. The release run (`signoff run
---release`, run 020) passes the partition and fails the top on its mutant
-bar only, which `signoff/pending` lists as a fault of the command. The
-design is therefore not signed off for release. The pending list also holds
-the locked planned cell counts, which misstate the specification's
-estimates. RTL freeze is declared (section 4).
+`make signoff` on a clean checkout of commit df10f2b (run 021) rebuilt both
+levels to GDS, gave SIGNOFF PASS at both levels, and every own check passed.
+Its final layouts are those of run 020, which clean checkouts of commits
+a0d2c79 and 8d0a3c2 also rebuilt, on two machines. The release run
+(`signoff run --release`, run 020) passes the partition and fails the top on
+its mutant bar only, which `signoff/pending` lists as a fault of the
+command. The design is therefore not signed off for release. The pending
+list also holds the locked planned cell counts, which misstate the
+specification's estimates. RTL freeze is declared (section 4).
 
 ## 1 Targets and measured results
 
-The figures come from commit d419d9d (layout scripts, RTL and bench as
-built and judged; the specification, the README and the records followed)
-and the runs named in the last column (records in `runs/`): the partition of
-run 018 and the top of run 020, with the partition of run 018 inside it.
-The coverage and mutant figures of both levels, and the partition's drop
-and utilization, come from `make signoff` on a clean checkout of commit
-8d0a3c2, which rebuilt the same layouts (run 020). "Sign-off" is the
-`signoff` command; the other figures come from the project's own scripts
-under `scripts/` (`make measure` on the same layouts). The targets and
-results are listed below.
+The figures come from the layouts of run 020, built from commit d419d9d and
+rebuilt unchanged from clean checkouts of commits 8d0a3c2 (run 020) and
+df10f2b (run 021), and from the runs named in the last column (records in
+`runs/`). The coverage and mutant figures of both levels, and the
+partition's drop and utilization, come from `make signoff` on those clean
+checkouts, which gave the same figures. "Sign-off" is the `signoff`
+command; the other figures come from the project's own scripts under
+`scripts/` and `tests/reset/` (`make measure` at commit a235e94 on the
+layouts of run 021). The targets and results are listed below.
 
 | Target | Specification | Measured | Run or source |
 |---|---|---|---|
@@ -129,6 +129,13 @@ Closed in this state of the design:
   a last round on the routed top puts delay cells at their scan inputs,
   since sign-off reads the capture side's trunk about 17 ps slower than the
   layout session. The top's hold at FF in shift rose from +1.1 to +13.0 ps.
+- The flow scripts hold OpenROAD commands only. The router's own settings
+  (the clock trees' skew bound and the top's trunk layers) and the parsing
+  of the synthesis reports stand in `tools/`, and the flow rebuilt both
+  levels with them to the same final layouts (run 021).
+- Own checks that fail where they cannot see what they claim, each seen to
+  fail on a bad input (run 021), and a four-state run of both levels' RTL
+  in which no control output is unknown after reset (`tests/reset/`).
 
 Open, the first and the last listed in `signoff/pending` with their figures:
 
