@@ -158,7 +158,15 @@ Open, the first and the last listed in `signoff/pending` with their figures:
 - Thin margins, met but not wide, and both estimates (section 1): the
   partition's setup at SS is +3.6 ps (a scan input against its budget,
   run 018, and its own flat check reads +0.1 ps on the same budgets), and
-  flat setup at SS is +4.5 ps (a link input, run 020).
+  flat setup at SS is +4.5 ps (a link input, run 020). The partition's
+  worst path in func and bist ends on a scan flop's scan input, which those
+  modes never select because scan_en is held low, but the timer still
+  checks it, since the kit's scan flop models also give that setup check
+  without a condition on the scan enable.
+  The next paths are the twiddle write data input at +9.2 ps and a
+  register-to-register path of the stage-one reduction at +9.9 ps (sign-off,
+  run 021), and in the own check an ingress input at +5.0 ps and the same
+  reduction path at +5.4 ps.
 - Write-back starvation with one partition and sparse input (review case N9)
   costs one cycle in a few 8-column windows in the partition testbench's
   sweep with `+gap=35`, which is not among the committed runs. The top's
