@@ -100,6 +100,16 @@ Mutants, top (own bench)      25/30, 16/20    25/30, 16/20
 Top cells                     58,807          58,807
 ============================  ==============  ==============
 
+CI (``.ci/run``) on a clean checkout of commit acccdac, with an empty HOME
+and no environment but PATH, passed all 15 steps and rebuilt the same final
+DEFs:
+
+.. code-block:: text
+
+   PASS ci/layout/ntt_top
+   ci: 15 passed, 0 failed, 0 skipped
+   real    23m43.664s
+
 4 Own checks
 ============
 
