@@ -149,7 +149,7 @@ power-ratio: measure-netlists
 # Control outputs after reset
 # ----------------------------------------------------------------------------
 
-# Four-state runs of each level's RTL from power-up, with its resets at their
-# minimum length and every input idle
-reset-unknowns:
-	RESET_WORK=$(MEASURE)/reset tests/reset/run.sh
+# Four-state runs of each level's RTL and final netlist from power-up, with
+# its resets at their minimum length and every input idle
+reset-unknowns: measure-netlists
+	RESET_WORK=$(MEASURE)/reset tests/reset/run.sh $(call level_netlist,ntt_part) $(call level_netlist,ntt_top)

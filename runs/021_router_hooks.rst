@@ -58,9 +58,9 @@ The pairing check fails on any driver with loads that lacks parasitics. The
 measurements refuse a database older than an earlier stage's.
 
 A new own check, ``tests/reset/run.sh`` (``make reset-unknowns``, part of
-``make measure``), runs the RTL of the partition and of the top from
-power-up in the four-state simulator with each reset at its minimum length
-and every input idle. It checks at every clock edge after release that
+``make measure``), runs the RTL and the final netlists of the partition and
+of the top from power-up in the four-state simulator with each reset at its
+minimum length and every input idle. It checks at every clock edge after release that
 in_credit, out_valid, pready, pslverr and irq at the top, and egr_valid,
 the status outputs, bist_done and bist_fail in the partition, are known.
 
@@ -135,6 +135,17 @@ figures of run 020:
    PASS  top_reset_tb  checked 476 clk and 28 pclk edges after reset
    measure: all 10 passed
 
+The reset check then gained the final netlists, and ``make reset-unknowns``
+on the same layouts gave:
+
+.. code-block:: text
+
+   PASS  part_reset_tb  RTL  checked 399 clk edges after reset
+   PASS  top_reset_tb  RTL  checked 476 clk and 28 pclk edges after reset
+   PASS  part_reset_tb  netlist  checked 399 clk edges after reset
+   PASS  top_reset_tb  netlist  checked 476 clk and 28 pclk edges after reset
+   all reset runs passed
+
 The stricter checks also report what they accounted for. The scan trace
 found 6,956 of 6,956 scan flops of the top and 7,185 of 7,185 of the
 partition on the chains, with the top's four reset synchronizer flops the
@@ -182,15 +193,16 @@ CI pending rule                 a pending row for a step that passes            
 unit benches                    one term of the Booth recoder removed           FAIL, 4 unit runs failed
 seeds, fault run                a fault copy that does not compile (passed as   FAIL, failed for another cause
                                 "failed as it must" before e0b320c)
-reset check                     the reset of link_tx's beat pipeline and of     FAIL, out_valid and sts_idle unknown
+reset check, RTL                the reset of link_tx's beat pipeline and of     FAIL, out_valid and sts_idle unknown
                                 part_ctrl's sts_idle removed                    after reset
+reset check, netlist            the D input of the partition's sts_idle flop    FAIL in the partition's run, sts_idle
+                                made unknown in its final netlist               unknown (the top's outputs stay known)
 measurements                    5_route.odb newer than 6_final.odb              Error, the layout is stale
 ==============================  ==============================================  =========================================
 
 6 Not checked, and open
 =======================
 
-- The reset check runs the RTL, not the final netlists.
 - Holding only the six partition gates open raises idle power to 13.2 %,
   inside the 15 % target, so the power check passes that design; with the
   spine's gate open too it fails at 17.8 %.

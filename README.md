@@ -57,7 +57,7 @@ layouts of run 021). The targets and results are listed below.
 | Equivalence of final netlists | proved | both levels proved with scan_en = 0 and test_mode = 0, scan outputs not compared | sign-off equiv, runs 018 and 020 |
 | Flat timing across both levels | slack >= 0 | setup +4.5 ps at SS and hold +8.7 ps at FF, every mode and corner (estimate) | `scripts/flat_timing.tcl`, run 020 |
 | Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh`, run 020 |
-| Control outputs after reset | never unknown (four-state simulation) | known at every clock edge after each level's resets of minimum length, RTL of both levels | `tests/reset/run.sh`, run 021 |
+| Control outputs after reset | never unknown (four-state simulation) | known at every clock edge after each level's resets of minimum length, in the RTL and the final netlists of both levels | `tests/reset/run.sh`, run 021 |
 
 The figures marked as estimates rest on the Liberty of the SRAM macros
 (fakeram_256x128, fakeram_256x64 and fakeregfile_64x64), which the kit gives
@@ -135,7 +135,8 @@ Closed in this state of the design:
   levels with them to the same final layouts (run 021).
 - Own checks that fail where they cannot see what they claim, each seen to
   fail on a bad input (run 021), and a four-state run of both levels' RTL
-  in which no control output is unknown after reset (`tests/reset/`).
+  and final netlists in which no control output is unknown after reset
+  (`tests/reset/`).
 
 Open, the first and the last listed in `signoff/pending` with their figures:
 
