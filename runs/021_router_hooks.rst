@@ -110,6 +110,19 @@ DEFs:
    ci: 15 passed, 0 failed, 0 skipped
    real    23m43.664s
 
+Release runs (``signoff run --release``) on the working tree of commit
+37bf031, with the locked limits present, gave the results of run 020: the
+partition passes and the top fails on its mutant bar alone, with the same
+five survivors (0, 1, 6, 24 and 29), which ``signoff/pending`` lists as a
+fault of the command.
+
+.. code-block:: text
+
+   SIGNOFF PASS ntt_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   FAIL  mutants      1 of 2 items passed, 792 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL ntt_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
 4 Own checks
 ============
 

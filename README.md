@@ -150,7 +150,8 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   and set the first aside as an idle macro-pin change, end undecided at a
   CPU limit of 20 s, and `patience = 10` left that limit as it was (a
   mutants run with `patience = 10` on commit 26a1389 caught 25 of 30 again,
-  as did the repeated release run on that commit, run 020). The row is therefore
+  as did the repeated release runs on that commit, run 020, and on commit
+  37bf031, run 021). The row is therefore
   marked as a fault of the command, and the macro-pin bench stands in. The
   other two survivors differ in no state that a legal input
   reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
