@@ -123,6 +123,15 @@ fault of the command.
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
    SIGNOFF FAIL ntt_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
+A whole top run with ``--record`` on the same tree (commit 3e0b5ec) passed
+and renewed the top's figures in ``runs/signoff.csv``, which still held
+run 019's (hold +1.1 ps and 7,324.7 um2 of cells, against +13.0 ps and
+7,325.1 um2 now):
+
+.. code-block:: text
+
+   SIGNOFF PASS ntt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 4 Own checks
 ============
 

@@ -17,16 +17,16 @@ ntt_part,wire_length_um,438023
 ntt_top,bench_ntt24_cycles,1.11848e+07
 ntt_top,bench_window_end_ns,3694
 ntt_top,bench_window_start_ns,1502
-ntt_top,cell_area_um2,7324.66
+ntt_top,cell_area_um2,7325.06
 ntt_top,core_area_um2,191641
 ntt_top,die_area_um2,191706
 ntt_top,excepted_endpoints,4330
 ntt_top,exceptions,15
-ntt_top,hold_slack_ns,0.001123
+ntt_top,hold_slack_ns,0.012963
 ntt_top,max_delays_ns,0.714
 ntt_top,period_ns,0.714
 ntt_top,power_mw,517.021
-ntt_top,setup_slack_ns,0.010088
+ntt_top,setup_slack_ns,0.010079
 ntt_top,synth_cells,34227
 ntt_top,timed_endpoints,51637
-ntt_top,wire_length_um,970504
+ntt_top,wire_length_um,970536
