@@ -110,6 +110,9 @@ DEFs:
    ci: 15 passed, 0 failed, 0 skipped
    real    23m43.664s
 
+The same rehearsal on commit 4a31cdb, the last of this run, passed all 15
+steps in 24.7 minutes with the same final DEFs.
+
 Release runs (``signoff run --release``) on the working tree of commit
 37bf031, with the locked limits present, gave the results of run 020: the
 partition passes and the top fails on its mutant bar alone, with the same
