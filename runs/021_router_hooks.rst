@@ -126,6 +126,23 @@ fault of the command.
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
    SIGNOFF FAIL ntt_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
+The release runs were repeated on the working tree of commit 6c4f867, after
+the flow had rebuilt both levels to the same final DEFs (partition 18.9
+minutes, top 40.3 minutes). The partition passed all 28 checks again, and
+the top failed on its mutant bar alone, with 25 of 30 and the same five
+survivors.
+
+The seed script was run again after its change, on the same commit. All 240
+runs at seeds 100 to 119 passed in 68 s with four jobs, and its fault run
+failed with a wrong element. The 1,200 runs at seeds 120 to 219 passed as
+well (``SEEDS``, six jobs, 7.6 minutes).
+
+.. code-block:: text
+
+   PASS  fault_sum  failed as it must: BENCH FAIL pass 0 column 0 element 0 (lane 0): got 64c7caa94f817409, expected 64c7caa94f817415
+   240 of 240 runs passed at seeds 100 to 119
+   1200 of 1200 runs passed at seeds 120 to 219
+
 A whole top run with ``--record`` on the same tree (commit 3e0b5ec) passed
 and renewed the top's figures in ``runs/signoff.csv``, which still held
 run 019's (hold +1.1 ps and 7,324.7 um2 of cells, against +13.0 ps and
@@ -231,9 +248,6 @@ measurements                    5_route.odb newer than 6_final.odb              
 - Holding only the six partition gates open raises idle power to 13.2 %,
   inside the 15 % target, so the power check passes that design; with the
   spine's gate open too it fails at 17.8 %.
-- The 240 seed runs were not repeated after the seed script's change; its
-  fault run was, on the real RTL (PASS) and on the copy that does not
-  compile (FAIL).
 - A CI step that ``signoff/pending`` lists counts as open whatever made it
   fail. No current pending row names a CI step.
 - The power check's handling of a missing activity count was run only by

@@ -105,8 +105,9 @@ Closed in this state of the design:
 - The testbench: twelve runs, all passing in both simulators, with the stated
   throughput, and the same runs as an extra bench with probes bound into the
   macro models. At 20 further seeds each (`tests/seeds/run.sh` on commit
-  909f6b8, four-state simulator) all 240 runs pass, and the run with a fault
-  in the reduction fails as it must.
+  6c4f867, four-state simulator) all 240 runs pass, as do all 1,200 runs at
+  seeds 120 to 219 (`SEEDS`), and the run with a fault in the reduction fails
+  with a wrong element, as it must (run 021).
 - Partition layout to GDS: whole sign-off passes (run 018).
 - Top layout from a clean build with the link registers in the spine, as the
   specification places them: whole sign-off passes (run 020), with setup,
@@ -150,8 +151,8 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   and set the first aside as an idle macro-pin change, end undecided at a
   CPU limit of 20 s, and `patience = 10` left that limit as it was (a
   mutants run with `patience = 10` on commit 26a1389 caught 25 of 30 again,
-  as did the repeated release runs on that commit, run 020, and on commit
-  37bf031, run 021). The row is therefore
+  as did the repeated release runs on that commit, run 020, and on commits
+  37bf031 and 6c4f867, run 021). The row is therefore
   marked as a fault of the command, and the macro-pin bench stands in. The
   other two survivors differ in no state that a legal input
   reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
@@ -174,6 +175,10 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   sweep with `+gap=35`, which is not among the committed runs. The top's
   single run checks the rate of a sparse-input job over 78 columns, which
   meets it.
+- The idle power check has little room against one fault: with only the six
+  partition gates held open, idle power rises to 13.2 % of full load, inside
+  the 15 % target, so that check alone would pass such a design (run 021).
+  With the spine's gate open as well it reads 17.8 % and fails.
 - The locked planned cell counts are twice the specification's estimates.
 
 ## 4 RTL freeze
