@@ -132,6 +132,13 @@ minutes, top 40.3 minutes). The partition passed all 28 checks again, and
 the top failed on its mutant bar alone, with 25 of 30 and the same five
 survivors.
 
+They were repeated once more on commit 1aa9b0b, with the sign-off command
+and all tools at the same versions, after the flow had found both levels
+up to date (same final DEFs). The partition passed all 28 checks (15.6
+minutes); the top failed on its mutant bar alone (37.5 minutes), with 25 of
+30, one drawn mutant proved equivalent and replaced, and the same five
+survivors (0, 1, 6, 24 and 29; control 16 of 20, with the same four).
+
 The seed script was run again after its change, on the same commit. All 240
 runs at seeds 100 to 119 passed in 68 s with four jobs, and its fault run
 failed with a wrong element. The 1,200 runs at seeds 120 to 219 passed as
