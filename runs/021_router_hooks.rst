@@ -139,6 +139,14 @@ minutes); the top failed on its mutant bar alone (37.5 minutes), with 25 of
 30, one drawn mutant proved equivalent and replaced, and the same five
 survivors (0, 1, 6, 24 and 29; control 16 of 20, with the same four).
 
+They were repeated again on commit 1c1f429, with the sign-off command and
+all tools at the same versions as before (the command's files unchanged
+since the run on commit 26a1389) and both levels up to date (same final
+DEFs). The partition passed all 28 checks (12.1 minutes); the top failed on
+its mutant bar alone (28.7 minutes), with 25 of 30, one drawn mutant proved
+equivalent and replaced, and the same five survivors. The proof logs of
+survivors 0, 24 and 29 are empty again under the same 20 s CPU limit.
+
 The seed script was run again after its change, on the same commit. All 240
 runs at seeds 100 to 119 passed in 68 s with four jobs, and its fault run
 failed with a wrong element. The 1,200 runs at seeds 120 to 219 passed as
