@@ -147,6 +147,12 @@ its mutant bar alone (28.7 minutes), with 25 of 30, one drawn mutant proved
 equivalent and replaced, and the same five survivors. The proof logs of
 survivors 0, 24 and 29 are empty again under the same 20 s CPU limit.
 
+They were repeated on commit 4b99bf2 as well, again with the command and
+all tools unchanged and both levels up to date (same final DEFs). The
+partition passed all 28 checks (10.2 minutes); the top failed on its mutant
+bar alone (27.6 minutes), with 25 of 30, one drawn mutant proved equivalent
+and replaced, and the same five survivors (control 16 of 20).
+
 The seed script was run again after its change, on the same commit. All 240
 runs at seeds 100 to 119 passed in 68 s with four jobs, and its fault run
 failed with a wrong element. The 1,200 runs at seeds 120 to 219 passed as

@@ -152,8 +152,9 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   CPU limit of 20 s, and `patience = 10` left that limit as it was (a
   mutants run with `patience = 10` on commit 26a1389 caught 25 of 30 again,
   as did the repeated release runs on that commit, run 020, and on commits
-  37bf031, 6c4f867, 1aa9b0b and 1c1f429, run 021). The row is therefore
-  marked as a fault of the command, and the macro-pin bench stands in. The
+  37bf031, 6c4f867, 1aa9b0b, 1c1f429 and 4b99bf2, run 021). The row is
+  therefore marked as a fault of the command, and the macro-pin bench stands
+  in. The
   other two survivors differ in no state that a legal input
   reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
   half only after reading group 0) and the ingress lane pair (the fill
