@@ -110,8 +110,9 @@ DEFs:
    ci: 15 passed, 0 failed, 0 skipped
    real    23m43.664s
 
-The same rehearsal on commits 4a31cdb, 1699b52, d710b56 and 8a6bc7d passed
-all 15 steps in 24.7, 26.8, 24.0 and 19.4 minutes with the same final DEFs.
+The same rehearsal on commits 4a31cdb, 1699b52, d710b56, 8a6bc7d and
+ccba191 passed all 15 steps in 24.7, 26.8, 24.0, 19.4 and 17.2 minutes with
+the same final DEFs.
 
 Release runs (``signoff run --release``) on the working tree of commit
 37bf031, with the locked limits present, gave the results of run 020: the

@@ -221,8 +221,8 @@ names, the OpenROAD flow's ASAP7 platform, Python 3, and the sign-off command
 It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check and the routed-layout checks, and fails on anything that
-`signoff/pending` does not list. On a clean checkout of commit 8a6bc7d with an
-empty HOME and no other environment than PATH it passed all 15 steps in 19.4
+`signoff/pending` does not list. On a clean checkout of commit ccba191 with an
+empty HOME and no other environment than PATH it passed all 15 steps in 17.2
 minutes, and rebuilt both levels' final DEF identical to the layouts judged
 above (run 021). The other make targets and scripts are listed below.
 
