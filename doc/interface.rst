@@ -134,8 +134,9 @@ no effect after the reset, because both sides clear their credit state.
 --------------
 
 The APB4 register file runs in the pclk domain with 32-bit registers at byte
-addresses. Registers are listed below. Pass s (s = 0 to 3) uses the register
-set at 0x020 + 16s.
+addresses. Address bits 1:0 are ignored, so an access selects the register of
+its aligned word. Registers are listed below. Pass s (s = 0 to 3) uses the
+register set at 0x020 + 16s.
 
 ==============  ===============  ============  ===========  ==========================================================
 Address         Name             Access        Reset        Fields
@@ -156,9 +157,12 @@ Address         Name             Access        Reset        Fields
 0x064           BIST_FAIL_1      RO            0            bits 9:0, 19:10, 29:20 partitions 3, 4, 5
 ==============  ===============  ============  ===========  ==========================================================
 
-The STATUS bits are defined below. JOB_BUSY, BIST_BUSY, CLK_IN_RESET and
-ENGINE_IDLE show the live clk-side state through synchronizers, also after a
-pclk reset alone.
+Bits outside the listed fields read 0, and writes to them are ignored.
+
+The STATUS bits are defined below. JOB_BUSY, BIST_BUSY, BIST_PASS, CLK_IN_RESET
+and ENGINE_IDLE show the live clk-side state through synchronizers, also after
+a pclk reset alone. STATUS and IRQ_STATUS follow a change on the clk side within
+4 pclk cycles.
 
 ==============  ===============================================================
 Bit             Meaning
@@ -166,26 +170,42 @@ Bit             Meaning
 JOB_BUSY        from the completion of an accepted JOB_START until the job is done
 BIST_BUSY       from the completion of an accepted BIST_START until the BIST select
                 is released
-BIST_PASS       all 60 macros passed, valid after a BIST has finished
+BIST_PASS       all 60 macros passed, valid after a BIST has finished, 0 from
+                rst_n until then
 CLK_IN_RESET    the clk side is in reset
-ENGINE_IDLE     no input credit outstanding, every result sent, every partition idle
+ENGINE_IDLE     no input credit outstanding, every result sent, every partition
+                idle, set within 4 clk cycles of the last output beat of a job
+                or of the release of the BIST select
 ==============  ===============================================================
 
-A job is done when the last output beat of its last pass has been sent. The
-bit order of each ten-bit field of BIST_FAIL_0 and BIST_FAIL_1 follows the
+A job is done when the last output beat of its last pass has been sent.
+JOB_DONE is set in IRQ_STATUS when a job is done, and BIST_DONE when the BIST
+select is released at the end of the March test. A job or BIST that rst_n
+aborts sets neither bit. JOB_DONE can also stay clear for a job whose last
+output beat is sent less than 3 pclk cycles before rst_n falls, or at edge 1
+or 2 of that reset (section 2.3). Once IRQ_STATUS shows JOB_DONE (BIST_DONE),
+STATUS shows JOB_BUSY (BIST_BUSY) clear, and a new start is accepted under the
+rules of section 3.3.
+
+The bit order of each ten-bit field of BIST_FAIL_0 and BIST_FAIL_1 follows the
 partition's ``bist_fail`` port (section 4.1). A fail bit is sticky until the
 next BIST start.
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit. The pass roots
-must meet the constraint of the Engine Specification, section 2.3.
+``irq`` is the OR of the IRQ_STATUS bits whose IRQ_ENABLE bit is set. It is
+driven from a flop, so it follows a change of either register one pclk cycle
+later. The pass roots must meet the constraint of the Engine Specification,
+section 2.3.
 
 3.2  Transfers
 --------------
 
-Every transfer completes with zero wait states, except a write to CTRL, which
-holds PREADY low until the clk side has decided on the start. PSTRB is honoured
-per byte on read-write registers. PPROT is ignored. PSLVERR is returned, and
-the transfer has no effect, on:
+Every transfer completes with zero wait states, except a CTRL write that
+carries one start bit, which holds PREADY low until the clk side has decided on
+the start. PSTRB is honoured per byte on every writable register, so a start
+bit in CTRL or a clear bit in IRQ_STATUS counts only with PSTRB[0] set. A CTRL
+write with neither start bit, or with its start bits outside the strobes,
+completes at once and has no effect. PPROT is ignored. PSLVERR is returned,
+and the transfer has no effect, on:
 
 * an unmapped address,
 * a write to a read-only register,
@@ -293,10 +313,11 @@ pclk cycles, each with its clock running. The Engine Specification, section
 while the logic behind it is in reset.
 
 The clk side counts as out of reset from cycle LINK_START (section 2.3).
-CLK_IN_RESET is set within 3 pclk cycles of ``rst_n`` falling. It is cleared
+CLK_IN_RESET is set within 2 clk cycles and 3 pclk cycles of ``rst_n``
+falling, because the clk side first aligns the reset to clk. It is cleared
 at the fourth pclk edge after the start of clk cycle LINK_START + 3, which is
-30 to 42 ns after cycle LINK_START, and a CTRL write completes at once with
-PSLVERR until that edge. While the pclk side is in
+30 to 42 ns after cycle LINK_START, and a CTRL write that carries a start bit
+completes at once with PSLVERR until that edge. While the pclk side is in
 reset (``presetn`` low, and up to 3 pclk cycles after it is sampled high)
 PREADY is held low, so a transfer started then waits.
 
@@ -331,7 +352,7 @@ Configuration write while JOB_BUSY is set         Rejected with PSLVERR (section
                                                   and IRQ_STATUS, and all reads, are served as usual.
 IRQ_STATUS clear and a new completion in one      The bit stays set.
 pclk cycle
-CTRL write while the clk side is in reset         Completed at once with PSLVERR.
+CTRL write with a start bit, clk side in reset    Completed at once with PSLVERR.
 rst_n asserted while a CTRL write waits           Completed with PSLVERR once CLK_IN_RESET is seen.
 presetn asserted during an APB transfer           The requester drops the transfer and starts none while
                                                   presetn is low, as AMBA APB requires. The transfer may or
@@ -343,7 +364,7 @@ presetn asserted during an APB transfer           The requester drops the transf
                                                   later edge until presetn rises.
 APB access in the first cycle after presetn       Waits with PREADY low until the pclk side leaves reset,
                                                   then completes against reset values.
-CTRL write after rst_n rises                      Completed at once with PSLVERR until the fourth pclk edge
+CTRL write with a start bit after rst_n rises     Completed at once with PSLVERR until the fourth pclk edge
                                                   after the start of clk cycle LINK_START + 3, counted as in
                                                   section 2.3. A write whose access phase is sampled from
                                                   that edge on waits for the sequencer's decision. A pclk

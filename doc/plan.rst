@@ -447,6 +447,9 @@ rst_n alone         Aborts a job or BIST and clears every clk flop that holds
 presetn alone       Returns the registers to their reset values and clears
                     IRQ_STATUS. A running job or BIST ends normally with its
                     copied configuration and then sets IRQ_STATUS as usual.
+                    One that ends while the pclk side is still in reset can
+                    leave its IRQ_STATUS bit clear, and STATUS shows that it
+                    has ended.
 both                Everything is at reset values.
 ==================  =============================================================
 
@@ -476,8 +479,9 @@ land while the pclk side is still in reset, so that it is discarded. That is
 Every partition has an ``mbist`` unit that runs March C- over its ten macros
 at clk speed, all in parallel, each over its own depth with full-width
 patterns of all zeros and all ones. The elements are up w0, up r0 w1, up r1 w0,
-down r0 w1, down r1 w0 and down r0, ten operations per word. The 256-word
-macros set the run length at about 2,560 cycles (1.8 us).
+down r0 w1, down r1 w0 and down r0, ten operations per word. With the
+256-word macros a BIST takes 2,579 clk cycles (1.84 us) from acceptance until
+the select is released.
 
 The spine accepts a BIST start only while the engine is idle, raises
 ``bist_sel`` to all six partitions whatever PART_EN says, and pulses
