@@ -48,15 +48,15 @@ if {$mode in {func bist}} {
 if {$mode eq "shift"} {
     # Shift: macro enables forced low
     set_case_analysis 1 [get_ports test_mode]
-    # Shift: every clock gate open and every flop on its chain
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en stays free, because a clock gate whose test enable is held at 1
+    # passes no rising edge in the timer and would leave its registers untimed
 }
 
 if {$mode eq "bist"} {
     set select_registers [get_cells {u_mbist.select_q* u_mbist.select_d1* u_mbist.select_d2*}]
     foreach select_pin [get_pins -of_objects $select_registers -filter "direction == output"] {
         set select_value [expr {[get_property $select_pin lib_pin_name] eq "QN" ? 0 : 1}]
-        # BIST owns the macros: the select and its two delayed copies hold 1, so only the March paths to the macros are timed
+        # BIST owns the macros: the select and its two delayed copies hold 1. That holds the March engine's clock gate enable at 1 too, through which the timer passes no rising edge, so the March engine's registers are timed in func, where the select is free
         set_case_analysis $select_value $select_pin
     }
 }
@@ -98,26 +98,29 @@ set outside [at_mean_arrival $port_clock]
 # the first flop. Hence 714 - 21 - 357 - 130 = 206 ps outside scan_out, and
 # 357 + 130 + 120 = 607 ps before scan_in.
 #
-# test_mode and scan_en are held by case analysis in every sign-off mode. The
-# layout mode leaves them free and gives them no outside budget, because they
-# change only between tests and the spine's tree brings them at the edge.
+# test_mode is held by case analysis in every sign-off mode, and scan_en in
+# func and bist. The layout mode leaves both free and gives them no outside
+# budget, because they change only between tests and the spine's tree brings
+# them at the edge.
 #
-# The lockup latch that feeds scan_in opens on the falling edge, so a chain
-# input never changes before half a cycle (357 ps, 5 ns in shift). The
-# minimum input delay says so, which keeps hold repair off the first flop of
-# each chain, where setup leaves only 86 ps for the wire.
+# Partitions 1, 2, 4 and 5 take scan_in from the lockup latch that ends the
+# chain before them, which opens on the falling edge. Partitions 0 and 3 take
+# it from the top's scan_in ports through the port buffer and the spine's
+# wiring, which bring the earliest change at least 76 ps after the partition's
+# mean clock arrival at the fast corner. A floor of 60 ps holds for every
+# driver and keeps hold repair off the first flop of each chain, where setup
+# leaves only 86 ps for the wire. The top times the step from its ports.
+set scan_input_floor 60
 if {$mode eq "shift"} {
     set input_budget       3000
     set output_budget      3000
     set test_budget        3000
-    set scan_input_floor   5000
     set scan_input_budget  8000
     set scan_output_budget 3000
 } else {
     set input_budget       450
     set output_budget      450
     set test_budget        [expr {$mode eq "flow" ? 0 : 450}]
-    set scan_input_floor   357
     set scan_input_budget  607
     set scan_output_budget 206
 }

@@ -56,8 +56,8 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
     # The tester stops the functional clocks, which the root muxes' gates would otherwise pass in the timer
     set_case_analysis 0 [get_ports {clk pclk}]
-    # Shift: every clock gate open and every flop on its chain
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en stays free, because a clock gate whose test enable is held at 1
+    # passes no rising edge in the timer and would leave its registers untimed
 }
 
 if {$mode eq "bist"} {

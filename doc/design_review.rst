@@ -73,10 +73,10 @@ R10   A BIST started during a job lost data or failed   serious   BIST starts on
       good macros. With the BIST select held by case              else PSLVERR. The select is free in func    timing in func and bist
       analysis in both modes, its paths were timed in             and 1 in bist. Macro enables are low one
       neither.                                                    cycle around a select change.
-R11   With scan_en and test_mode both held in shift,    serious   Gate test enables come from scan_en, which  sign-off hold in shift at the fast
-      no edge passed the gates in the timer, so shift             the flow's constraints leave free.          corner, scan shift simulation
-      paths between differently gated flops got no                Partition chains end on lockup latches.
-      hold repair. One chain link was 27 ps short at
+R11   With scan_en and test_mode both held in shift,    serious   Gate test enables come from scan_en, which  sign-off hold in shift at both
+      no edge passed the gates in the timer, so shift             the flow's constraints and mode shift       corners, own shift clock check,
+      paths between differently gated flops got no                leave free. Partition chains end on         scan shift simulation
+      hold repair. One chain link was 27 ps short at              lockup latches.
       the fast corner.
 R12   The kit's SRAM models OR a write into the old     lesser    The wrappers carry their own macro models.  bench run test=bist and every data
       word, and its 64x64 register-file model has                                                             run

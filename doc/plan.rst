@@ -414,12 +414,14 @@ names.
 Mode     Clocks           Held by case analysis
 =======  ===============  ===============================================================
 func     clk, pclk        test_mode = 0, scan_en = 0, BIST select free
-shift    tclk             test_mode = 1, scan_en = 1
+shift    tclk             test_mode = 1, clk = pclk = 0
 bist     clk, pclk        test_mode = 0, scan_en = 0, BIST select 1
 =======  ===============  ===============================================================
 
-The flow's own constraints leave ``scan_en`` free, so that shift paths between
-differently gated flops get hold repair.
+In shift and in the flow's own constraints ``scan_en`` is free, because a clock
+gate whose test enable is held at 1 passes no rising edge in the timer. Every
+register and every partition clock pin is then timed against tclk, and shift
+paths between differently gated flops get hold repair.
 
 5.3  Resets
 -----------

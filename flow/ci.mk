@@ -11,7 +11,7 @@ CI_FLOW_GOAL ?= all
 CI_JOBS      := 4
 PENDING      := signoff/pending
 
-CI_STEPS     := bench flow early layout routes floorplan equiv
+CI_STEPS     := bench flow early layout routes floorplan equiv shift
 
 .PHONY: ci ci-steps ci-clean ci-bumps $(foreach step,$(CI_STEPS),$(CI_LEVELS:%=ci-$(step)-%))
 
@@ -91,6 +91,13 @@ $(CI_LEVELS:%=ci-routes-%): ci-routes-%: ci-flow-%
 
 $(CI_LEVELS:%=ci-equiv-%): ci-equiv-%: ci-flow-%
 	$(call ci_step,ci/equiv/$*,$(MAKE) --no-print-directory THREADS=$(CI_THREADS) equiv-$*)
+
+# ----------------------------------------------------------------------------
+# tclk at every register under the shift constraints
+# ----------------------------------------------------------------------------
+
+$(CI_LEVELS:%=ci-shift-%): ci-shift-%: ci-flow-%
+	$(call ci_step,ci/shift/$*,$(MAKE) --no-print-directory shift-clocks-$*)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets, on the furthest layout of each level

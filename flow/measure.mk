@@ -16,9 +16,9 @@ CLOCK_INSERTION_PS      := 640
 CLOCK_SKEW_PS           := 120
 PART_CLOCK_INSERTION_PS := 290
 
-MEASURE_TARGETS := gate-share slvt-share scan-shift-part scan-shift-top clock-tree-part clock-tree \
+MEASURE_TARGETS := gate-share slvt-share scan-shift-part scan-shift-top shift-clocks clock-tree-part clock-tree \
                    flat-timing-part flat-timing power-ratio reset-unknowns
-.PHONY: measure measure-netlists $(MEASURE_TARGETS) $(MEASURE_LEVELS:%=measure-netlist-%)
+.PHONY: measure measure-netlists $(MEASURE_TARGETS) $(MEASURE_LEVELS:%=measure-netlist-%) $(MEASURE_LEVELS:%=shift-clocks-%)
 
 # Every measurement runs, and the summary names those that failed
 measure:
@@ -91,6 +91,27 @@ scan-shift-part: measure-netlist-ntt_part
 
 scan-shift-top: measure-netlists
 	scripts/scan_shift.sh ntt_top $(MEASURE)/scan_ntt_top $(call level_netlist,ntt_top) $(call level_netlist,ntt_part)
+
+# ----------------------------------------------------------------------------
+# Shift clocks
+# ----------------------------------------------------------------------------
+
+# Every register, and at the top every partition's clock pin, must see both
+# edges of tclk under the shift constraints. The check runs in OpenSTA, the
+# timer that sign-off and chip integration use, because the layout tool's
+# timer passes a rising edge through a clock gate held open by case analysis.
+SHIFT_CLOCK_BLOCKS_ntt_part := none
+SHIFT_CLOCK_BLOCKS_ntt_top  := ntt_part/clk
+SHIFT_CLOCK_LIBS_ntt_top    := build/ntt_part/views/ntt_part_fast.lib
+
+shift-clocks: $(MEASURE_LEVELS:%=shift-clocks-%)
+
+$(MEASURE_LEVELS:%=shift-clocks-%): shift-clocks-%: measure-netlist-%
+	MEASURE_TOP=$* MEASURE_SDC=constraints/$*.sdc MEASURE_FIGURE=shift_clocks_$* \
+	MEASURE_LIBS="$(call corner_libs,fast) $(SHIFT_CLOCK_LIBS_$*)" MEASURE_NETLISTS=$(call level_netlist,$*) \
+	MEASURE_BLOCKS="$(SHIFT_CLOCK_BLOCKS_$*)" \
+	sta -no_init -exit scripts/shift_clocks.tcl > $(MEASURE)/shift_clocks_$*.log 2>&1 || status=1; \
+	grep -E "^(Register|Block|Reached|Not reached|  |FIGURE|PASS|FAIL|Error)" $(MEASURE)/shift_clocks_$*.log; exit $${status:-0}
 
 # ----------------------------------------------------------------------------
 # Clock tree and flat timing

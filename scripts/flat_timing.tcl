@@ -6,14 +6,6 @@ source scripts/load_flat.tcl
 
 set figure [lindex [env_words MEASURE_FIGURE] 0]
 
-# A clock gate whose test enable is held at 1 passes no clock edge in the
-# timer, which would leave every gated register untimed in shift. The test
-# enable is freed instead, so shift times the chains and, at tclk, the
-# capture paths too.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
-
 # ----------------------------------------------------------------------------
 # Constraints as read
 # ----------------------------------------------------------------------------

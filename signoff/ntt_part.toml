@@ -31,18 +31,18 @@ sdc  = ["constraints/ntt_part.sdc"]
 # ============================================================================
 
 # The spine keeps 450 ps of each cycle on both sides of the boundary, and a
-# chain link between partitions half a cycle from the falling edge, which is
-# also the earliest that the upstream lockup latch can change scan_in
+# chain link between partitions half a cycle from the falling edge. The
+# earliest change of scan_in comes from the top's scan_in ports into
+# partitions 0 and 3, at least 60 ps after the partition's mean clock arrival.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func", "bist"]
-input_ns  = [0.357, 0.607]
+input_ns  = [0.060, 0.607]
 
-# In shift the same latch opens on the falling edge of tclk
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [5.0, 8.0]
+input_ns  = [0.060, 8.0]
 
 [[timing.port]]
 name      = "scan_out*"
