@@ -15,8 +15,9 @@
 #   func        setup at the slow corner. The link outputs and the ends of
 #               the scan chains at the north edge miss only in this mode.
 #   port_clocks the link and scan port registers that clock more than 20 ps
-#               after the mean at SS move one level up their clock tree;
-#               a leaf buffer left without loads is removed.
+#               after the mean at SS move one level up their clock tree,
+#               latest first and at most 100 um of wire onto each parent
+#               net; a leaf buffer left without loads is removed.
 #   shift_slow  hold at the slow corner in shift. The APB registers' tree
 #               starts behind a chain of delay cells, which at the slow
 #               corner puts them up to 270 ps after the registers whose mean
@@ -188,14 +189,22 @@ if {$round eq "port_clocks"} {
                       -group_path_count 100000 -endpoint_path_count 1] {
         lappend registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
     }
+    # Latest first, because the wire that the moves may add to one parent
+    # net is bounded below
+    set late {}
+    foreach name [lsort -unique $registers] {
+        set clock_pin "$name/CLK"
+        if {[dict exists $latency $clock_pin] && [dict get $latency $clock_pin] - $mean > 20} {
+            lappend late [list $name [expr {[dict get $latency $clock_pin] - $mean}]]
+        }
+    }
     set block [ord::get_db_block]
     global_route -start_incremental
     set moved 0
-    foreach name [lsort -unique $registers] {
+    set added_wire [dict create]
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+        set name [lindex $entry 0]
         set clock_pin "$name/CLK"
-        if {![dict exists $latency $clock_pin] || [dict get $latency $clock_pin] - $mean <= 20} {
-            continue
-        }
         set iterm [[$block findInst $name] findITerm CLK]
         set leaf_net [$iterm getNet]
         set leaf_buffer {}
@@ -217,8 +226,18 @@ if {$round eq "port_clocks"} {
         lassign [[$iterm getInst] getLocation] rx ry
         lassign [$parent_driver getLocation] px py
         set distance [ord::dbu_to_microns [expr {abs($rx - $px) + abs($ry - $py)}]]
+        # Every move adds its wire to the parent net and slows all of that
+        # net's loads, so one parent net takes at most 100 um of moved wire.
+        set parent_name [$parent_net getName]
+        set parent_wire [expr {[dict exists $added_wire $parent_name] ? [dict get $added_wire $parent_name] : 0}]
+        if {$parent_wire + $distance > 100} {
+            puts [format "Port register %s: %.1f ps after the mean, stays on %s, since %s already takes %.0f um of moved wire and it is %.0f um from its driver" \
+                $name [lindex $entry 1] [$leaf_net getName] $parent_name $parent_wire $distance]
+            continue
+        }
+        dict set added_wire $parent_name [expr {$parent_wire + $distance}]
         puts [format "Port register %s: %.1f ps after the mean, moved from %s to %s, %.0f um from its driver" \
-            $name [expr {[dict get $latency $clock_pin] - $mean}] [$leaf_net getName] [$parent_net getName] $distance]
+            $name [lindex $entry 1] [$leaf_net getName] $parent_name $distance]
         $iterm disconnect
         $iterm connect $parent_net
         # A leaf buffer left without loads goes, so that no clock buffer
