@@ -106,7 +106,7 @@ set outside [at_mean_arrival $port_clock]
 # Partitions 1, 2, 4 and 5 take scan_in from the lockup latch that ends the
 # chain before them, which opens on the falling edge. Partitions 0 and 3 take
 # it from the top's scan_in ports through the port buffer and the spine's
-# wiring, which bring the earliest change at least 76 ps after the partition's
+# wiring, which bring the earliest change at least 65 ps after the partition's
 # mean clock arrival at the fast corner. A floor of 60 ps holds for every
 # driver and keeps hold repair off the first flop of each chain, where setup
 # leaves only 86 ps for the wire. The top times the step from its ports.
