@@ -20,3 +20,5 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilizati
 019_spine_delay,ntt_top,5_route,10.1,0.0,1.1,0,0,7324.7,58800,0.8258,0.1287,"sign-off figures; spine trees behind two delay stages and the APB tree behind six, link_trim round (268 hold cells removed) and scan-step delay cells in the slow shift round; whole top sign-off passes (run with --record), flat timing and all own checks pass"
 020_register_file_scan_steps,ntt_top,6_final,10.1,0.0,13.0,0,0,7325.1,58807,0.8258,0.1286,"sign-off figures; shift_steps round adds 7 delay cells at scan inputs of spine registers fed from the register file (shift hold at FF +1.1 to +13.0 ps); whole top sign-off passes (30 checks, record included), all own checks pass"
 021_router_hooks,ntt_top,5_route,-3.8,-18.8,12.5,0,0,7331.2,58886,0.8258,0.1272,"figures of the routing stage before its repair rounds (sign-off after them: setup +10.1 ps, hold +13.0 ps, 58,807 cells); clean rebuild with the router's own commands in hooks, final DEFs identical to run 020, both levels SIGNOFF PASS"
+022_shift_scan_enable,ntt_part,5_route,0.1,0.0,8.7,0,0,6844.2,45679,0.5951,0.1343,"scan_in floor 60 ps in every mode and scan_en free in shift; flow adds one cell; whole sign-off passes (28 checks) with setup +4.5 ps and hold +7.3 ps, timed endpoints 59,260"
+022_shift_scan_enable,ntt_top,5_route,-3.2,-3.2,5.4,0,0,6757.7,50147,0.8228,0.152,"figures of the routing stage before its repair rounds (sign-off after them: setup +10.4 ps, hold +12.2 ps func and +14.8 ps shift at FF, 54,813 cells); scan_en free in shift, port clock round bounded to 100 um of moved wire per parent net; whole sign-off passes (29 checks), all own checks pass"

@@ -8,55 +8,52 @@ cycles with two radix-8 shift stages, an inter-stage rotation, two transposes
 and a 64-bit modular multiplier for the twiddles. A 2^24-point transform takes
 about 11.2 million cycles with batches of 16 or more.
 
-![Routed top of run 020: six partitions beside the spine](doc/ntt_top_layout.png)
+![Routed top of run 022: six partitions beside the spine](doc/ntt_top_layout.png)
 
-`make signoff` on a clean checkout of commit df10f2b (run 021) rebuilt both
-levels to GDS, gave SIGNOFF PASS at both levels, and every own check passed.
-Its final layouts are those of run 020, which clean checkouts of commits
-a0d2c79 and 8d0a3c2 also rebuilt, on two machines. The release run
-(`signoff run --release`, run 020) passes the partition and fails the top on
-its mutant bar only, which `signoff/pending` lists as a fault of the
-command. The design is therefore not signed off for release. The pending
-list also holds the locked planned cell counts, which misstate the
-specification's estimates. RTL freeze is declared (section 4).
+The sign-off command (`signoff run`) on the layouts of run 022, built from
+commit 9a6dbdd, gave SIGNOFF PASS at both levels, and every own check passed
+(`make measure`). The release run (`signoff run --release`, run 022) passes the
+partition and fails the top on its mutant bar only, which `signoff/pending`
+lists as a fault of the command. The design is therefore not signed off for
+release. The pending list also holds the locked planned cell counts, which
+misstate the specification's estimates. RTL freeze is declared (section 4).
 
 ## 1 Targets and measured results
 
-The figures come from the layouts of run 020, built from commit d419d9d and
-rebuilt unchanged from clean checkouts of commits 8d0a3c2 (run 020) and
-df10f2b (run 021), and from the runs named in the last column (records in
-`runs/`). The coverage and mutant figures of both levels, and the
-partition's drop and utilization, come from `make signoff` on those clean
-checkouts, which gave the same figures. "Sign-off" is the `signoff`
-command; the other figures come from the project's own scripts under
-`scripts/` and `tests/reset/` (`make measure` at commit a235e94 on the
-layouts of run 021). The targets and results are listed below.
+The figures come from the layouts of run 022, built from commit 9a6dbdd, and
+from the runs named in the last column (records in `runs/`). The sign-off
+figures come from `signoff run` at both levels on that build (the partition
+on commit 9a6dbdd, the top with `--record` on the same files). "Sign-off" is
+the `signoff` command; the other figures come from the project's own scripts
+under `scripts/` and `tests/reset/` (`make measure` at commit 24d2cd4 on the
+same layouts, except the reset check, run 021). The targets and results are
+listed below.
 
 | Target | Specification | Measured | Run or source |
 |---|---|---|---|
-| Throughput, 2^24 points | at most 11,300,000 cycles | 11,184,811 | sign-off bench (`test=workload`), run 020 |
-| Setup at SS, 714 ps, 5 % OCV (10 % on the macros) | slack >= 0 | partition +3.6 ps; top +10.1 ps (a link input; +30.2 ps between registers) (estimate) | sign-off slack, runs 018 and 020 |
-| Hold at FF | slack >= 0 | partition +6.4 ps; top +13.0 ps (shift), +16.4 ps (func) (estimate) | sign-off slack, runs 018 and 020 |
-| Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints and met at every corner and mode | sign-off sdc and slack, run 020 |
-| Port register skew | within 35.7 ps of the mean | all 777 within; worst 20.0 ps at SS | sign-off clocks, run 020 |
-| Clock insertion, flat | at most 640 ps | 575 ps (partition alone 238 ps of its 290) (estimate) | `scripts/clock_tree.tcl`, run 020 |
-| Clock skew, flat | at most 120 ps | 66.5 ps (the spine's registers clock about 70 ps before the partitions') (estimate) | same |
-| Idle power | at most 15 % of full load | 1.8 % (standard cells, typical corner) | `scripts/power_ratio.py`, run 020 |
-| Three partitions busy | at most 60 % of full load | 48.4 % (standard cells, typical corner) | same |
-| Flops behind clock gates | at least 92 % | 96.1 % of 50,094 (the partition alone 98.3 % of 7,189 behind its own gates, also held to 92 %) | `scripts/gate_share.py`, runs 020 and 021 |
-| SRAM enabled while idle | never | never in any bench run; checked at the macro pins by the bench with probes | sign-off bench and extra bench, run 020 |
-| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 1.489 % VDD, 1.093 % VSS, with the partitions at their own power (estimate) | sign-off ir, run 020 |
-| SLVT share | at most 28 % of cells | 13.3 % | `scripts/slvt_share.py`, run 020 |
-| BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, runs 018 and 020 |
-| Partition utilization | 62 % | 59.5 % (the floorplan check accepts 55 to 65 %) | sign-off placement, run 020 |
-| Placed cells | about 336,000 | 332,875 (6 x 45,678 + 58,807) | runs 011 and 020 |
-| Router DRC / LVS | clean | 0 router violations and LVS pass at both levels, with the limits of section 2 | sign-off routing, lvs, runs 018 and 020 |
-| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows (runs 018 and 020), and on 108 more in two other draws before the via pad change (run 016). Top pass on 394 of 1,968 windows in each of two draws, on the layouts of runs 018, 019 and 020. Before run 018, three draws found 633 to 1,591 M4 width markers on the partition's via pads | sign-off drc, runs 018 to 020 |
-| Coverage | 90 % lines and branches | partition 99.5 % lines, 99.7 % branches; top 99.5 % and 99.3 % | sign-off coverage, run 020 |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, run 020 |
-| Equivalence of final netlists | proved | both levels proved with scan_en = 0 and test_mode = 0, scan outputs not compared | sign-off equiv, runs 018 and 020 |
-| Flat timing across both levels | slack >= 0 | setup +4.5 ps at SS and hold +8.7 ps at FF, every mode and corner (estimate) | `scripts/flat_timing.tcl`, run 020 |
-| Scan shift | every chain | 4 partition chains, 8 top chains pass | `scripts/scan_shift.sh`, run 020 |
+| Throughput, 2^24 points | at most 11,300,000 cycles | 11,184,811 | sign-off bench (`test=workload`), run 022 |
+| Setup at SS, 714 ps, 5 % OCV (10 % on the macros) | slack >= 0 | partition +4.5 ps; top +10.4 ps (into a link output register) (estimate) | sign-off slack, run 022 |
+| Hold at FF | slack >= 0 | partition +7.3 ps in every mode; top +12.2 ps (func, a link input), +14.8 ps (shift), with every register timed in shift (estimate) | sign-off slack, run 022 |
+| Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints and met at every corner and mode | sign-off sdc and slack, run 022 |
+| Port register skew | within 35.7 ps of the mean | all 777 within; worst 17.9 ps at SS | sign-off clocks, run 022 |
+| Clock insertion, flat | at most 640 ps | 555 ps (partition alone 238 ps of its 290) (estimate) | `scripts/clock_tree.tcl`, run 022 |
+| Clock skew, flat | at most 120 ps | 53.4 ps (spine registers 502 to 542 ps, partitions' 513 to 555 ps at SS) (estimate) | same |
+| Idle power | at most 15 % of full load | 1.9 % (standard cells, typical corner) | `scripts/power_ratio.py`, run 022 |
+| Three partitions busy | at most 60 % of full load | 48.5 % (standard cells, typical corner) | same |
+| Flops behind clock gates | at least 92 % | 96.1 % of 50,094 (the partition alone 98.3 % of 7,189 behind its own gates, also held to 92 %) | `scripts/gate_share.py`, run 022 |
+| SRAM enabled while idle | never | never in any bench run; checked at the macro pins by the bench with probes | sign-off bench and extra bench, run 022 |
+| Static IR drop | partition 0.5 %, top 1.9 % | partition 0.491 %; top 1.838 % VDD, 1.041 % VSS, with the partitions at their own power (estimate) | sign-off ir, run 022 |
+| SLVT share | at most 28 % of cells | 13.5 % | `scripts/slvt_share.py`, run 022 |
+| BIST on the final netlist | every macro passes | passes at both levels | sign-off gatesim, run 022 |
+| Partition utilization | 62 % | 59.5 % (the floorplan check accepts 55 to 65 %) | sign-off placement, run 022 |
+| Placed cells | about 336,000 | 328,887 (6 x 45,679 + 54,813) | run 022 |
+| Router DRC / LVS | clean | 0 router violations and LVS pass at both levels, with the limits of section 2 | sign-off routing, lvs, run 022 |
+| Rule deck (sampled windows) | clean | partition pass on 54 of 270 windows and top pass on 394 of 1,968 windows (run 022), as on the layouts of runs 018 to 020. Before run 018, three draws found 633 to 1,591 M4 width markers on the partition's via pads | sign-off drc, runs 018 to 022 |
+| Coverage | 90 % lines and branches | partition 99.5 % lines, 99.7 % branches; top 99.5 % and 99.3 % | sign-off coverage, run 022 |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 / 19; top 28 / 17 with the macro-pin extra bench, 25 / 16 by the design's own bench | sign-off mutants, run 022 |
+| Equivalence of final netlists | proved | both levels proved with scan_en = 0 and test_mode = 0, scan outputs not compared | sign-off equiv, run 022 |
+| Flat timing across both levels | slack >= 0 | setup +0.7 ps at SS (a link output) and hold +8.7 ps at FF, every mode and corner (estimate) | `scripts/flat_timing.tcl`, run 022 |
+| Scan shift | every chain | 4 partition chains, 8 top chains pass; under the shift constraints tclk reaches all 7,199 partition and 6,966 top clock pins | `scripts/scan_shift.sh`, `scripts/shift_clocks.tcl`, run 022 |
 | Control outputs after reset | never unknown (four-state simulation) | known at every clock edge after each level's resets of minimum length, in the RTL and the final netlists of both levels | `tests/reset/run.sh`, run 021 |
 
 The figures marked as estimates rest on the Liberty of the SRAM macros
@@ -72,14 +69,13 @@ typical corner, so they do not rest on the macro model.
 
 The sign-off prints a note for what each check leaves out, and the notes
 that matter to the block owner and to chip integration are listed below
-(the top's release run and the partition's `make signoff` on commit 8d0a3c2,
-run 020).
+(the sign-off runs of run 022 on commit 9a6dbdd).
 
 | Check | Left out |
 |---|---|
 | equiv, rtl | compared only with scan_en = 0 and test_mode = 0, and the scan outputs are not compared |
 | lvs | ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and no device is extracted. In the partition the macros are black boxes taken as their LEF pins, and the top traces each partition to its pins without checking inside |
-| drc | the deck runs on a sample of windows (54 of the partition's 270, 394 of the top's 1,968), and `--seed` draws others. Markers in rules that stock blocks break too are not judged (47,712 in 11 rules in the partition, 503,373 in 15 at the top). In the partition the macros are black boxes taken as their LEF pins |
+| drc | the deck runs on a sample of windows (54 of the partition's 270, 394 of the top's 1,968), and `--seed` draws others. Markers in rules that stock blocks break too are not judged (47,713 in 11 rules in the partition, 510,021 in 15 at the top). In the partition the macros are black boxes taken as their LEF pins |
 | antenna | not applicable, because the kit has no antenna rules |
 | ir | static, with ideal supplies (the partition's M6 supply pin shapes, the top's bump points) |
 | power | activity comes from a run without cell delays, so glitch power is left out. The macros' power is only what their Liberty states, so power and drop are estimates. At the top each partition counts with the 79.53 mW of its own run |
@@ -88,7 +84,7 @@ run 020).
 | crossings | structure only. Gray coding, pulse widths and the data's stability are left to the bench, and shift mode is not searched |
 | frozen, rebuilt, faults | not applicable, because the configuration freezes nothing, lists no rebuilt view and lists no fault for the run |
 | levels, goals | not applicable in the partition, because no macro in it is a hardened block and its configuration gives no goal a bound |
-| lock | not applicable in `make signoff` on a clean checkout, where there is no locked copy of the limits, so nothing was compared. It passed in the release runs |
+| lock | compared with the locked limits in the runs of run 022, which had them; a clean checkout has no locked copy, and there the check does not apply |
 
 ## 3 Closed and open
 
@@ -108,9 +104,9 @@ Closed in this state of the design:
   6c4f867, four-state simulator) all 240 runs pass, as do all 1,200 runs at
   seeds 120 to 219 (`SEEDS`), and the run with a fault in the reduction fails
   with a wrong element, as it must (run 021).
-- Partition layout to GDS: whole sign-off passes (run 018).
+- Partition layout to GDS: whole sign-off passes (runs 018 and 022).
 - Top layout from a clean build with the link registers in the spine, as the
-  specification places them: whole sign-off passes (run 020), with setup,
+  specification places them: whole sign-off passes (runs 020 and 022), with setup,
   hold, port budgets and port skew met in every mode and corner, static drop
   within its share on both nets (estimates, section 1), no router violation,
   and LVS, equivalence, gate-level runs and the rule deck passing within the
@@ -129,13 +125,21 @@ Closed in this state of the design:
 - Hold of the scan steps from the register file into the spine (run 020):
   a last round on the routed top puts delay cells at their scan inputs,
   since sign-off reads the capture side's trunk about 17 ps slower than the
-  layout session. The top's hold at FF in shift rose from +1.1 to +13.0 ps.
+  layout session.
+- Shift timing of every register (run 022): both levels leave scan_en free
+  in shift, so sign-off times every register and, at the top, every
+  partition clock pin against tclk at the slow and fast corners. The
+  partition's scan_in floor of 60 ps holds for the top's ports, which drive
+  partitions 0 and 3, as well as for the lockup latches, and the top times
+  the step from its ports into those partitions (+30.3 ps of hold at FF).
+  The own check `scripts/shift_clocks.tcl` fails when the shift constraints
+  leave any register clock pin without both edges of tclk.
 - The flow scripts hold OpenROAD commands only. The router's own settings
   (the clock trees' skew bound and the top's trunk layers) and the parsing
   of the synthesis reports stand in `tools/`, and the flow rebuilt both
   levels with them to the same final layouts (run 021).
 - Own checks that fail where they cannot see what they claim, each seen to
-  fail on a bad input (run 021), and a four-state run of both levels' RTL
+  fail on a bad input (runs 021 and 022), and a four-state run of both levels' RTL
   and final netlists in which no control output is unknown after reset
   (`tests/reset/`).
 
@@ -151,26 +155,32 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   and set the first aside as an idle macro-pin change, end undecided at a
   CPU limit of 20 s, and `patience = 10` left that limit as it was (a
   mutants run with `patience = 10` on commit 26a1389 caught 25 of 30 again,
-  as did the repeated release runs on that commit, run 020, and on commits
-  37bf031, 6c4f867, 1aa9b0b, 1c1f429 and 4b99bf2, run 021). The row is
+  as did the repeated release runs on that commit, run 020, on commits
+  37bf031, 6c4f867, 1aa9b0b, 1c1f429 and 4b99bf2, run 021, and on commit
+  3ec91e3, run 022). The row is
   therefore marked as a fault of the command, and the macro-pin bench stands
   in. The
   other two survivors differ in no state that a legal input
   reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
   half only after reading group 0) and the ingress lane pair (the fill
   counter is 0 at every column start). The regular run passes.
-- Thin margins, met but not wide, and both estimates (section 1): the
-  partition's setup at SS is +3.6 ps (a scan input against its budget,
-  run 018, and its own flat check reads +0.1 ps on the same budgets), and
-  flat setup at SS is +4.5 ps (a link input, run 020). The partition's
+- Thin margins, met but not wide, and all estimates (section 1): the
+  partition's setup at SS is +4.5 ps (a scan input against its budget, and
+  its own flat check reads +0.1 ps on the same budgets), flat setup at SS
+  is +0.7 ps (a link output, `u_link_tx.out_data[158]`), and the top's drop
+  on VDD is 1.838 % against 1.9 % (run 022). The partition's
   worst path in func and bist ends on a scan flop's scan input, which those
   modes never select because scan_en is held low, but the timer still
   checks it, since the kit's scan flop models also give that setup check
   without a condition on the scan enable.
-  The next paths are the twiddle write data input at +9.2 ps and a
-  register-to-register path of the stage-one reduction at +9.9 ps (sign-off,
-  run 021), and in the own check an ingress input at +5.0 ps and the same
-  reduction path at +5.4 ps.
+  The next paths are a register-to-register path of the stage-one reduction
+  at +9.9 ps and the twiddle write data input at +10.2 ps (sign-off), and
+  in the own check an egress request input at +4.3 ps and an ingress input
+  at +4.5 ps (run 022).
+- The partition's scan_in floor of 60 ps lies 5 ps under the earliest change
+  that flat timing finds at partitions 0 and 3, which take scan_in from the
+  top's ports (65 ps after the partition's mean clock arrival at FF, run
+  022). The top's own timing of that step has +30.3 ps of hold.
 - Write-back starvation with one partition and sparse input (review case N9)
   costs one cycle in a few 8-column windows in the partition testbench's
   sweep with `+gap=35`, which is not among the committed runs. The top's
@@ -220,17 +230,16 @@ names, the OpenROAD flow's ASAP7 platform, Python 3, and the sign-off command
 
 It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
-placed-layout check and the routed-layout checks, and fails on anything that
-`signoff/pending` does not list. On a clean checkout of commit ccba191 with an
-empty HOME and no other environment than PATH it passed all 15 steps in 17.2
-minutes, and rebuilt both levels' final DEF identical to the layouts judged
-above (run 021). The other make targets and scripts are listed below.
+placed-layout check, the routed-layout checks and the shift clock check, and
+fails on anything that `signoff/pending` does not list. A rehearsal on a
+clean checkout of this state, with the new shift clock steps (17 in all),
+has not been run yet. The other make targets and scripts are listed below.
 
 | Target | Does |
 |---|---|
 | `make BLOCK=ntt_part all` | partition from RTL to GDS and views |
 | `make BLOCK=ntt_top all` | top (builds the partition views first) |
-| `make measure` | own checks: gate share, SLVT share, scan shift, clock tree, flat timing, power ratios, control outputs after reset |
+| `make measure` | own checks: gate share, SLVT share, scan shift, shift clocks, clock tree, flat timing, power ratios, control outputs after reset |
 | `make signoff` | both levels rebuilt and judged by the sign-off command, then the own checks |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `python3 -m unittest discover -s model` | reference model tests |
