@@ -62,7 +62,10 @@ registers and macros is at most 640 ps at the slow corner, with at most
 120 ps of skew, so the chip tree can balance the engine against its
 neighbours by a fixed latency. ``pclk`` (APB, 100 MHz) is asynchronous to
 ``clk``. ``tclk`` drives every flop of the engine while ``test_mode`` is
-high.
+high. The shift-mode SDC leaves ``scan_en`` free, so chip timing in shift
+covers every flop and every partition boundary. Holding ``scan_en`` at 1 by
+case analysis would leave every flop behind a clock gate untimed, because
+the timer then passes no rising edge through the gate.
 
 Each reset is asserted asynchronously and released synchronously inside the
 engine. ``rst_n`` must stay low for at least 32 ``clk`` cycles with ``clk``

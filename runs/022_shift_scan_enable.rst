@@ -150,5 +150,16 @@ same five survivors (0, 1, 6, 24 and 29; control 16 of 20), which
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
    SIGNOFF FAIL ntt_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
+CI (``.ci/run``) on a clean checkout of commit ca5d5ff, with an empty HOME
+and no environment but PATH, passed all 17 steps, the two shift clock steps
+included, and rebuilt the same final DEFs:
+
+.. code-block:: text
+
+   PASS ci/shift/ntt_part
+   PASS ci/shift/ntt_top
+   ci: 17 passed, 0 failed, 0 skipped
+   real    26m32.671s
+
 Not run: ``make signoff`` as one command on a clean checkout, for which the
 runs above and CI stand in.

@@ -12,7 +12,8 @@ about 11.2 million cycles with batches of 16 or more.
 
 The sign-off command (`signoff run`) on the layouts of run 022, built from
 commit 9a6dbdd, gave SIGNOFF PASS at both levels, and every own check passed
-(`make measure`). The release run (`signoff run --release`, run 022) passes the
+(`make measure`). CI on a clean checkout of commit ca5d5ff rebuilt the same
+final layouts. The release run (`signoff run --release`, run 022) passes the
 partition and fails the top on its mutant bar only, which `signoff/pending`
 lists as a fault of the command. The design is therefore not signed off for
 release. The pending list also holds the locked planned cell counts, which
@@ -231,9 +232,11 @@ names, the OpenROAD flow's ASAP7 platform, Python 3, and the sign-off command
 It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check, the routed-layout checks and the shift clock check, and
-fails on anything that `signoff/pending` does not list. A rehearsal on a
-clean checkout of this state, with the new shift clock steps (17 in all),
-has not been run yet. The other make targets and scripts are listed below.
+fails on anything that `signoff/pending` does not list. On a clean checkout
+of commit ca5d5ff with an empty HOME and no other environment than PATH it
+passed all 17 steps in 26.5 minutes, and rebuilt both levels' final DEF
+identical to the layouts judged above (run 022). The other make targets and
+scripts are listed below.
 
 | Target | Does |
 |---|---|
