@@ -149,8 +149,8 @@ N3    out_credit pulses sent while the engine's output  serious   No credit or b
       side is still in reset are lost for good, and               LINK_START, counted from the rst_n          at exactly LINK_START
       the output link stalls.                                     release, which covers the slowest release.
 N4    A job start accepted while BIST runs sends data   serious   Rejected with PSLVERR from BIST acceptance  bench run test=bist
-      into macros under test.                                     until the BIST select is released. Both
-                                                                  starts are decided at one point in the clk
+      into macros under test.                                     until the end of the BIST. Both starts
+                                                                  are decided at one point in the clk
                                                                   domain.
 N5    Stage one waiting until its mid-transpose half    serious   The half counts as free once stage two      partition testbench stream run
       is read out completely gives 68 to 71 cycles a              issues the first read of its group 6        (zero stage-one stalls), bench run

@@ -168,24 +168,24 @@ a pclk reset alone. STATUS and IRQ_STATUS follow a change on the clk side within
 Bit             Meaning
 ==============  ===============================================================
 JOB_BUSY        from the completion of an accepted JOB_START until the job is done
-BIST_BUSY       from the completion of an accepted BIST_START until the BIST select
-                is released
+BIST_BUSY       from the completion of an accepted BIST_START until the end of
+                the BIST
 BIST_PASS       all 60 macros passed, valid after a BIST has finished, 0 from
                 rst_n until then
 CLK_IN_RESET    the clk side is in reset
 ENGINE_IDLE     no input credit outstanding, every result sent, every partition
                 idle, set within 4 clk cycles of the last output beat of a job
-                or of the release of the BIST select
+                or of the end of the BIST
 ==============  ===============================================================
 
 A job is done when the last output beat of its last pass has been sent.
-JOB_DONE is set in IRQ_STATUS when a job is done, and BIST_DONE when the BIST
-select is released at the end of the March test. A job or BIST that rst_n
-aborts sets neither bit. JOB_DONE can also stay clear for a job whose last
-output beat is sent less than 3 pclk cycles before rst_n falls, or at edge 1
-or 2 of that reset (section 2.3). Once IRQ_STATUS shows JOB_DONE (BIST_DONE),
-STATUS shows JOB_BUSY (BIST_BUSY) clear, and a new start is accepted under the
-rules of section 3.3.
+JOB_DONE is set in IRQ_STATUS when a job is done, and BIST_DONE at the end of
+the BIST. A job or BIST that rst_n aborts sets neither bit. JOB_DONE or
+BIST_DONE can also stay clear for a job or BIST that ends less than 3 pclk
+cycles before rst_n falls, and JOB_DONE for a job whose last output beat goes
+at edge 1 or 2 of that reset (section 2.3). Once IRQ_STATUS shows JOB_DONE
+(BIST_DONE), STATUS shows JOB_BUSY (BIST_BUSY) clear, and a new start is
+accepted under the rules of section 3.3.
 
 The bit order of each ten-bit field of BIST_FAIL_0 and BIST_FAIL_1 follows the
 partition's ``bist_fail`` port (section 4.1). A fail bit is sticky until the
@@ -201,11 +201,11 @@ section 2.3.
 
 Every transfer completes with zero wait states, except a CTRL write that
 carries one start bit, which holds PREADY low until the clk side has decided on
-the start. PSTRB is honoured per byte on every writable register, so a start
-bit in CTRL or a clear bit in IRQ_STATUS counts only with PSTRB[0] set. A CTRL
-write with neither start bit, or with its start bits outside the strobes,
-completes at once and has no effect. PPROT is ignored. PSLVERR is returned,
-and the transfer has no effect, on:
+the start, at most 5 wait states. PSTRB is honoured per byte on every writable
+register, so a start bit in CTRL or a clear bit in IRQ_STATUS counts only with
+PSTRB[0] set. A CTRL write with neither start bit, or with its start bits
+outside the strobes, completes at once and has no effect. PPROT is ignored.
+PSLVERR is returned, and the transfer has no effect, on:
 
 * an unmapped address,
 * a write to a read-only register,
@@ -344,8 +344,8 @@ Mid or output transpose read and write,           Never, because the flow contro
 one address                                       and reader apart. The macro would return the old word.
 BIST_START while a job runs, a BIST runs or       Rejected with PSLVERR. The running job or BIST is not
 the engine is not idle                            affected.
-JOB_START while a BIST runs                       Rejected with PSLVERR, from BIST acceptance until the BIST
-                                                  select is released.
+JOB_START while a BIST runs                       Rejected with PSLVERR, from BIST acceptance until the end
+                                                  of the BIST.
 JOB_START while a job runs                        Rejected with PSLVERR.
 JOB_START and BIST_START in one write             Rejected with PSLVERR. Neither starts.
 Configuration write while JOB_BUSY is set         Rejected with PSLVERR (section 3.2). Writes to IRQ_ENABLE

@@ -481,19 +481,19 @@ land while the pclk side is still in reset, so that it is discarded. That is
 Every partition has an ``mbist`` unit that runs March C- over its ten macros
 at clk speed, all in parallel, each over its own depth with full-width
 patterns of all zeros and all ones. The elements are up w0, up r0 w1, up r1 w0,
-down r0 w1, down r1 w0 and down r0, ten operations per word. With the
-256-word macros a BIST takes 2,579 clk cycles (1.84 us) from acceptance until
-the select is released.
+down r0 w1, down r1 w0 and down r0, ten operations per word.
 
 The spine accepts a BIST start only while the engine is idle, raises
 ``bist_sel`` to all six partitions whatever PART_EN says, and pulses
 ``bist_start`` once the select has been high for two cycles. Macro enables are
 held low for one cycle on each side of a change of the select. Each partition
 reports ``bist_done`` and one sticky fail flag per macro, which the spine
-collects into BIST_FAIL_0 and BIST_FAIL_1 before it releases the select. BIST
-counts as busy from acceptance until the select is released. The bist timing
-mode holds the select at 1, and func leaves it free, so the paths through the
-macro input muxes are timed in both.
+collects into BIST_FAIL_0 and BIST_FAIL_1 before it releases the select. With
+the 256-word macros the spine releases the select 2,571 clk cycles after
+acceptance and ends the BIST 8 cycles later, 2,579 clk cycles (1.84 us) after
+acceptance. BIST counts as busy from acceptance until the end of the BIST. The
+bist timing mode holds the select at 1, and func leaves it free, so the paths
+through the macro input muxes are timed in both.
 
 ===================
 7  First floorplan
