@@ -141,7 +141,9 @@ limits present, gave the results of runs 020 and 021: the partition passes
 (18.0 minutes), and the top fails on its mutant bar alone (55.5 minutes),
 with 25 of 30, one drawn mutant proved equivalent and replaced, and the
 same five survivors (0, 1, 6, 24 and 29; control 16 of 20), which
-``signoff/pending`` lists as a fault of the command.
+``signoff/pending`` lists as a fault of the command. Release runs on commit
+f26923e, which changed only specification text, gave the same results on the
+same layouts (partition 24.9 minutes, top 54.4 minutes, both beside a CI run).
 
 .. code-block:: text
 
@@ -152,14 +154,16 @@ same five survivors (0, 1, 6, 24 and 29; control 16 of 20), which
 
 CI (``.ci/run``) on a clean checkout of commit ca5d5ff, with an empty HOME
 and no environment but PATH, passed all 17 steps, the two shift clock steps
-included, and rebuilt the same final DEFs:
+included, and rebuilt the same final DEFs. On commit f26923e it did so again
+in 33.6 minutes, beside the release runs:
 
 .. code-block:: text
 
    PASS ci/shift/ntt_part
    PASS ci/shift/ntt_top
    ci: 17 passed, 0 failed, 0 skipped
-   real    26m32.671s
+   real    26m32.671s    (commit ca5d5ff)
+   real    33m33.586s    (commit f26923e)
 
 Not run: ``make signoff`` as one command on a clean checkout, for which the
 runs above and CI stand in.

@@ -12,12 +12,13 @@ about 11.2 million cycles with batches of 16 or more.
 
 The sign-off command (`signoff run`) on the layouts of run 022, built from
 commit 9a6dbdd, gave SIGNOFF PASS at both levels, and every own check passed
-(`make measure`). CI on a clean checkout of commit ca5d5ff rebuilt the same
-final layouts. The release run (`signoff run --release`, run 022) passes the
-partition and fails the top on its mutant bar only, which `signoff/pending`
-lists as a fault of the command. The design is therefore not signed off for
-release. The pending list also holds the locked planned cell counts, which
-misstate the specification's estimates. RTL freeze is declared (section 4).
+(`make measure`). CI on a clean checkout of commit f26923e rebuilt the same
+final layouts. The release run (`signoff run --release`, run 022, last on
+commit f26923e) passes the partition and fails the top on its mutant bar
+only, which `signoff/pending` lists as a fault of the command. The design is
+therefore not signed off for release. The pending list also holds the locked
+planned cell counts, which misstate the specification's estimates. RTL freeze
+is declared (section 4).
 
 ## 1 Targets and measured results
 
@@ -157,12 +158,10 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   CPU limit of 20 s, and `patience = 10` left that limit as it was (a
   mutants run with `patience = 10` on commit 26a1389 caught 25 of 30 again,
   as did the repeated release runs on that commit, run 020, on commits
-  37bf031, 6c4f867, 1aa9b0b, 1c1f429 and 4b99bf2, run 021, and on commit
-  3ec91e3, run 022). The row is
-  therefore marked as a fault of the command, and the macro-pin bench stands
-  in. The
-  other two survivors differ in no state that a legal input
-  reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
+  37bf031, 6c4f867, 1aa9b0b, 1c1f429 and 4b99bf2, run 021, and on commits
+  3ec91e3 and f26923e, run 022). The row is therefore marked as a fault of
+  the command, and the macro-pin bench stands in. The other two survivors
+  differ in no state that a legal input reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
   half only after reading group 0) and the ingress lane pair (the fill
   counter is 0 at every column start). The regular run passes.
 - Thin margins, met but not wide, and all estimates (section 1): the
@@ -233,10 +232,11 @@ It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check, the routed-layout checks and the shift clock check, and
 fails on anything that `signoff/pending` does not list. On a clean checkout
-of commit ca5d5ff with an empty HOME and no other environment than PATH it
-passed all 17 steps in 26.5 minutes, and rebuilt both levels' final DEF
-identical to the layouts judged above (run 022). The other make targets and
-scripts are listed below.
+of commit f26923e with an empty HOME and no other environment than PATH it
+passed all 17 steps in 33.6 minutes beside the release runs (26.5 minutes
+alone on commit ca5d5ff), and rebuilt both levels' final DEF identical to the
+layouts judged above (run 022). The other make targets and scripts are
+listed below.
 
 | Target | Does |
 |---|---|
