@@ -86,9 +86,9 @@ R13   A credited beat cannot be held, so a hold at the  lesser    Every hold act
       dealer would lose data.                                     the credit of a beat shared by two
                                                                   columns.
 R14   Eight interleaved chains need a multiplier        lesser    Latency at most eight at MUL_WIDTH 64.      model
-      latency of at most eight, and seed writes at the            Seeds are written in the advance slots, 65  test_twiddle.TwiddleGeneratorTestR14,
-      start of a row collide with chain results on the            products a row.                             bench run test=multipass
-      one-word bus.
+      latency of at most eight, and seed writes at the            Seeds are written in slots 0 to 7, as the   test_twiddle.TwiddleGeneratorTestR14,
+      start of a row collide with chain results on the            advanced seeds come back, 65 products a     bench run test=multipass
+      one-word bus.                                               row.
 R15   One pass of two columns on six partitions wrote   lesser    An epoch is written only into partitions    model test_twiddle.EpochBankTest,
       its epoch into four partitions that got no                  that receive one of its columns.            bench run test=small
       column, and enabled their SRAMs.

@@ -183,13 +183,14 @@ JOB_DONE is set in IRQ_STATUS when a job is done, and BIST_DONE at the end of
 the BIST. A job or BIST that rst_n aborts sets neither bit. JOB_DONE or
 BIST_DONE can also stay clear for a job or BIST that ends less than 3 pclk
 cycles before rst_n falls, and JOB_DONE for a job whose last output beat goes
-at edge 1 or 2 of that reset (section 2.3). Once IRQ_STATUS shows JOB_DONE
-(BIST_DONE), STATUS shows JOB_BUSY (BIST_BUSY) clear, and a new start is
-accepted under the rules of section 3.3.
+at edge 1 or 2 of that reset (section 2.3). Either bit can also stay clear for
+a job or BIST that ends while the pclk side is in reset (section 5). Once
+IRQ_STATUS shows JOB_DONE (BIST_DONE), STATUS shows JOB_BUSY (BIST_BUSY) clear,
+and a new start is accepted under the rules of section 3.3.
 
 The bit order of each ten-bit field of BIST_FAIL_0 and BIST_FAIL_1 follows the
 partition's ``bist_fail`` port (section 4.1). A fail bit is sticky until the
-next BIST start.
+next accepted BIST start or a reset of either domain.
 
 ``irq`` is the OR of the IRQ_STATUS bits whose IRQ_ENABLE bit is set. It is
 driven from a flop, so it follows a change of either register one pclk cycle
@@ -209,7 +210,7 @@ PSLVERR is returned, and the transfer has no effect, on:
 
 * an unmapped address,
 * a write to a read-only register,
-* a start that is rejected (section 5),
+* a start that is rejected (sections 3.3 and 6),
 * a write to PART_EN, PASSES, ROOT_LO_s, ROOT_HI_s, ROWS_s or REPEAT_s while
   JOB_BUSY is set.
 
@@ -236,10 +237,13 @@ partitions, whatever PART_EN says.
 4.1  Ports
 ----------
 
-The ports of ``ntt_part`` are listed below. Every input is registered at the
-partition boundary before use, and every output comes straight from a flop,
-``bist_done`` and ``bist_fail`` included. The spine drives every partition
-input from a flop.
+The ports of ``ntt_part`` are listed below. Every input other than clk and the
+test ports (``test_mode``, ``scan_en`` and ``scan_in``) is registered at the
+partition boundary before use, and ``ing_valid`` and ``twd_we`` also reach the
+``sts_idle`` flop through logic in the cycle they arrive. Every output other
+than ``scan_out`` comes straight from a flop, ``bist_done`` and ``bist_fail``
+included. The spine drives the same inputs from flops, and the test ports come
+from the top's pins or the previous partition's chain.
 
 =============  ====  =====  ================================================================
 Port           Dir   Width  Meaning
@@ -312,12 +316,13 @@ pclk cycles, each with its clock running. The Engine Specification, section
 5.3, derives them and gives what each reset does. No port accepts a transfer
 while the logic behind it is in reset.
 
-The clk side counts as out of reset from cycle LINK_START (section 2.3).
-CLK_IN_RESET is set within 2 clk cycles and 3 pclk cycles of ``rst_n``
-falling, because the clk side first aligns the reset to clk. It is cleared
-at the fourth pclk edge after the start of clk cycle LINK_START + 3, which is
-30 to 42 ns after cycle LINK_START, and a CTRL write that carries a start bit
-completes at once with PSLVERR until that edge. While the pclk side is in
+The clk side's links are live from cycle LINK_START (section 2.3), and its
+sequencer decides starts from cycle LINK_START + 2. CLK_IN_RESET is set within
+2 clk cycles and 3 pclk cycles of ``rst_n`` falling, because the clk side first
+aligns the reset to clk. It is cleared at the fourth pclk edge after the start
+of clk cycle LINK_START + 3, which is 32 to 43 ns after cycle LINK_START, and a
+CTRL write that carries a start bit completes at once with PSLVERR until that
+edge. While the pclk side is in
 reset (``presetn`` low, and up to 3 pclk cycles after it is sampled high)
 PREADY is held low, so a transfer started then waits.
 
@@ -353,7 +358,10 @@ Configuration write while JOB_BUSY is set         Rejected with PSLVERR (section
 IRQ_STATUS clear and a new completion in one      The bit stays set.
 pclk cycle
 CTRL write with a start bit, clk side in reset    Completed at once with PSLVERR.
-rst_n asserted while a CTRL write waits           Completed with PSLVERR once CLK_IN_RESET is seen.
+rst_n asserted while a CTRL write waits           Completed with PSLVERR once CLK_IN_RESET is seen. If the
+                                                  sequencer's answer reaches the pclk side first, the write
+                                                  completes without PSLVERR, whether the start was accepted
+                                                  or rejected, and no job or BIST runs after the reset.
 presetn asserted during an APB transfer           The requester drops the transfer and starts none while
                                                   presetn is low, as AMBA APB requires. The transfer may or
                                                   may not take effect, and a start that it raised runs to
@@ -380,5 +388,6 @@ Beats of a pass while the previous pass drains    Allowed, against credits. The 
                                                   results keep the column order.
 ================================================  ============================================================
 
-With both resets together every register and every clk flop is at its reset
-value, and each side applies its own first-cycle rule above.
+With both resets together every register and every clk flop that holds
+control state is at its reset value, and each side applies its own first-cycle
+rule above.

@@ -359,10 +359,11 @@ Issue slot     Product
 =============  ==========================================================
 
 Each chain product uses the result issued eight slots before it, so the
-multiplier latency must be at most eight cycles. The step is advanced first,
-because the next row's first chain product needs it nine slots later. The
-seeds T[c][j] are written to the partitions in the advance slots, when the
-``twd_`` bus is otherwise free.
+multiplier latency must be at most eight issue slots (eight cycles at
+MUL_WIDTH 64). The step is advanced first, because the next row's first chain
+product needs it nine slots later. The seeds T[c][j] are written to the
+partitions in issue slots 0 to 7, while the seeds advanced in the previous row
+come back from the multiplier and the ``twd_`` bus carries no chain product.
 
 4.4  Output side and partition gates
 ------------------------------------
@@ -398,11 +399,13 @@ tclk       10 ns     scan shift of every flop
 =========  ========  ===================================================
 
 The clk uncertainty is 21 ps for setup and 10 ps for hold. A clock mux at the
-root selects tclk for both roots while ``test_mode`` is high. One clock gate per
-partition, at the end of the trunk beside that partition's clock pin, and one
-for the spine datapath stop the clock wherever there is no work. The gates sit
-at the trunk ends because their enable flops are clocked late, balanced to the
-partition's internal latency. Every gate's test enable is ``scan_en``.
+root selects tclk for both roots while ``test_mode`` is high. In the spine, one
+clock gate per partition, at the end of the trunk beside that partition's clock
+pin, and one for the spine datapath stop the clock wherever there is no work.
+These gates sit at the trunk ends because their enable flops are clocked late,
+balanced to the partition's internal latency. Inside a partition, synthesis
+gates each group of registers that share an enable, and ``mbist`` gates its own
+engine. Every gate's test enable is ``scan_en``.
 
 5.2  Modes
 ----------
@@ -413,9 +416,9 @@ names.
 =======  ===============  ===============================================================
 Mode     Clocks           Held by case analysis
 =======  ===============  ===============================================================
-func     clk, pclk        test_mode = 0, scan_en = 0, BIST select free
+func     clk, pclk        test_mode = 0, scan_en = 0, tclk = 0, BIST select free
 shift    tclk             test_mode = 1, clk = pclk = 0
-bist     clk, pclk        test_mode = 0, scan_en = 0, BIST select 1
+bist     clk, pclk        test_mode = 0, scan_en = 0, tclk = 0, BIST select 1
 =======  ===============  ===============================================================
 
 In shift and in the flow's own constraints ``scan_en`` is free, because a clock
@@ -461,7 +464,7 @@ survives a clk reset on either side.
 The minimum low time of ``rst_n`` is set by the crossing to pclk. A CTRL write
 may be waiting for the clk side when ``rst_n`` falls, and the pclk side ends it
 only after it has sampled CLK_IN_RESET through its two-flop synchronizer. Two
-pclk edges (20 ns) and one clk cycle call for 29 clk cycles, and the minimum is
+pclk edges (20 ns) and one clk cycle call for 30 clk cycles, and the minimum is
 32. The reset path inside the clk domain (synchronizer, aligning flop, spine
 reset registers, partition boundary register and clock-gate latch) must stay
 within 16 cycles, so 32 cycles also give every flop at least 16 edges in reset.
@@ -485,7 +488,7 @@ down r0 w1, down r1 w0 and down r0, ten operations per word.
 
 The spine accepts a BIST start only while the engine is idle, raises
 ``bist_sel`` to all six partitions whatever PART_EN says, and pulses
-``bist_start`` once the select has been high for two cycles. Macro enables are
+``bist_start`` once the select has been high for four cycles. Macro enables are
 held low for one cycle on each side of a change of the select. Each partition
 reports ``bist_done`` and one sticky fail flag per macro, which the spine
 collects into BIST_FAIL_0 and BIST_FAIL_1 before it releases the select. With

@@ -190,6 +190,15 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   partition gates held open, idle power rises to 13.2 % of full load, inside
   the 15 % target, so that check alone would pass such a design (run 021).
   With the spine's gate open as well it reads 17.8 % and fails.
+- A start that the sequencer rejects can complete without PSLVERR when
+  `rst_n` falls within about 20 ns after the decision, because the clk reset
+  clears the rejection flag before the pclk side reads it with the
+  synchronized acknowledge, as the interface specification states (section
+  6). A bench run with an uncommitted probe that pulsed `rst_n` 40 clk cycles
+  long just after a rejecting decision showed it. The reset leaves no job or
+  BIST running, but software cannot tell such a rejection from an accepted
+  start that the reset aborted. Keeping the flag out of the clk reset would
+  remove it, and the frozen RTL does not.
 - The locked planned cell counts are twice the specification's estimates.
 
 ## 4 RTL freeze
