@@ -165,5 +165,12 @@ in 33.6 minutes, beside the release runs:
    real    26m32.671s    (commit ca5d5ff)
    real    33m33.586s    (commit f26923e)
 
+``make handoff`` on commit eb82908 collected the views of these layouts. The
+top's Liberty views were written again with its driving cells left out under
+SDC_DRIVERS=0, as the partition's are. They came out byte for byte the same
+as the delivered ones at all three corners, so the top's timing model
+carries no driver delay, and the change was not kept. The top's final DEF
+rebuilt the same (md5 4b7b709b...) with and without it.
+
 Not run: ``make signoff`` as one command on a clean checkout, for which the
 runs above and CI stand in.
