@@ -154,7 +154,7 @@ partition passed all 28 checks (10.2 minutes); the top failed on its mutant
 bar alone (27.6 minutes), with 25 of 30, one drawn mutant proved equivalent
 and replaced, and the same five survivors (control 16 of 20).
 
-The seed script was run again after its change, on the same commit. All 240
+The seed script was run again after its change, on commit 6c4f867. All 240
 runs at seeds 100 to 119 passed in 68 s with four jobs, and its fault run
 failed with a wrong element. The 1,200 runs at seeds 120 to 219 passed as
 well (``SEEDS``, six jobs, 7.6 minutes).

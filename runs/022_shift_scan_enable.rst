@@ -100,6 +100,11 @@ top with ``--record`` on the same files, which wrote the top's figures into
    PASS  clocks       21 of 21 items passed, 1819 s
    SIGNOFF PASS ntt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+In these runs, with the macro-pin extra bench, the partition caught 27 of 30
+drawn mutants (survivors 8, 17 and 26) and 19 of 20 in control logic
+(survivor 107), and the top 28 of 30 (survivors 1 and 6) and 17 of 20
+(survivors 90, 100 and 107).
+
 Before the record was written, the partition's run failed only its record
 check, on the figures that this change moves on purpose:
 

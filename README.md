@@ -10,10 +10,10 @@ about 11.2 million cycles with batches of 16 or more.
 
 ![Routed top of run 022: six partitions beside the spine](doc/ntt_top_layout.png)
 
-The sign-off command (`signoff run`) on the layouts of run 022, built from
-commit 9a6dbdd, gave SIGNOFF PASS at both levels, and every own check passed
-(`make measure`). CI on a clean checkout of commit f26923e rebuilt the same
-final layouts. The release run (`signoff run --release`, run 022, last on
+The sign-off command (`signoff run`) on the layouts of run 022 (final DEFs
+unchanged since commit 24d2cd4), run on commit 9a6dbdd, gave SIGNOFF PASS at
+both levels, and every own check passed (`make measure`). CI on a clean
+checkout of commit f26923e rebuilt the same final layouts. The release run (`signoff run --release`, run 022, last on
 commit f26923e) passes the partition and fails the top on its mutant bar
 only, which `signoff/pending` lists as a fault of the command. The design is
 therefore not signed off for release. The pending list also holds the locked
@@ -22,14 +22,14 @@ is declared (section 4).
 
 ## 1 Targets and measured results
 
-The figures come from the layouts of run 022, built from commit 9a6dbdd, and
-from the runs named in the last column (records in `runs/`). The sign-off
+The figures come from the layouts of run 022 (final DEFs unchanged since
+commit 24d2cd4), and from the runs named in the last column (records in
+`runs/`). The sign-off
 figures come from `signoff run` at both levels on that build (the partition
 on commit 9a6dbdd, the top with `--record` on the same files). "Sign-off" is
 the `signoff` command; the other figures come from the project's own scripts
 under `scripts/` and `tests/reset/` (`make measure` at commit 24d2cd4 on the
-same layouts, except the reset check, run 021). The targets and results are
-listed below.
+same layouts). The targets and results are listed below.
 
 | Target | Specification | Measured | Run or source |
 |---|---|---|---|
@@ -37,7 +37,7 @@ listed below.
 | Setup at SS, 714 ps, 5 % OCV (10 % on the macros) | slack >= 0 | partition +4.5 ps; top +10.4 ps (into a link output register) (estimate) | sign-off slack, run 022 |
 | Hold at FF | slack >= 0 | partition +7.3 ps in every mode; top +12.2 ps (func, a link input), +14.8 ps (shift), with every register timed in shift (estimate) | sign-off slack, run 022 |
 | Port budgets | in 290 ps, out 320 ps, APB 4.5 ns | in the constraints and met at every corner and mode | sign-off sdc and slack, run 022 |
-| Port register skew | within 35.7 ps of the mean | all 777 within; worst 17.9 ps at SS | sign-off clocks, run 022 |
+| Port register skew | within 35.7 ps of the mean | all 777 within; worst 17.9 ps at SS, 19.0 ps at FF | sign-off clocks, run 022 |
 | Clock insertion, flat | at most 640 ps | 555 ps (partition alone 238 ps of its 290) (estimate) | `scripts/clock_tree.tcl`, run 022 |
 | Clock skew, flat | at most 120 ps | 53.4 ps (spine registers 502 to 542 ps, partitions' 513 to 555 ps at SS) (estimate) | same |
 | Idle power | at most 15 % of full load | 1.9 % (standard cells, typical corner) | `scripts/power_ratio.py`, run 022 |
@@ -56,7 +56,7 @@ listed below.
 | Equivalence of final netlists | proved | both levels proved with scan_en = 0 and test_mode = 0, scan outputs not compared | sign-off equiv, run 022 |
 | Flat timing across both levels | slack >= 0 | setup +0.7 ps at SS (a link output) and hold +8.7 ps at FF, every mode and corner (estimate) | `scripts/flat_timing.tcl`, run 022 |
 | Scan shift | every chain | 4 partition chains, 8 top chains pass; under the shift constraints tclk reaches all 7,199 partition and 6,966 top clock pins | `scripts/scan_shift.sh`, `scripts/shift_clocks.tcl`, run 022 |
-| Control outputs after reset | never unknown (four-state simulation) | known at every clock edge after each level's resets of minimum length, in the RTL and the final netlists of both levels | `tests/reset/run.sh`, run 021 |
+| Control outputs after reset | never unknown (four-state simulation) | known at every clock edge after each level's resets of minimum length, in the RTL and the final netlists of both levels | `tests/reset/run.sh`, run 022 |
 
 The figures marked as estimates rest on the Liberty of the SRAM macros
 (fakeram_256x128, fakeram_256x64 and fakeregfile_64x64), which the kit gives
@@ -83,7 +83,7 @@ that matter to the block owner and to chip integration are listed below
 | power | activity comes from a run without cell delays, so glitch power is left out. The macros' power is only what their Liberty states, so power and drop are estimates. At the top each partition counts with the 79.53 mW of its own run |
 | slack | partition paths that touch the macros are estimates, since the macros' timing views are typical only. The top is timed by the partition's Liberty views, not flat, and the own flat timing check stands in |
 | corners | one set of RC rules serves the slow and the fast corner |
-| crossings | structure only. Gray coding, pulse widths and the data's stability are left to the bench, and shift mode is not searched |
+| crossings | structure only. Gray coding, pulse widths and the data's stability are left to the bench, and paths along the scan chains are not searched, since scan_en and scan_in are taken as 0 |
 | frozen, rebuilt, faults | not applicable, because the configuration freezes nothing, lists no rebuilt view and lists no fault for the run |
 | levels, goals | not applicable in the partition, because no macro in it is a hardened block and its configuration gives no goal a bound |
 | lock | compared with the locked limits in the runs of run 022, which had them; a clean checkout has no locked copy, and there the check does not apply |
@@ -157,7 +157,7 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   and set the first aside as an idle macro-pin change, end undecided at a
   CPU limit of 20 s, and `patience = 10` left that limit as it was (a
   mutants run with `patience = 10` on commit 26a1389 caught 25 of 30 again,
-  as did the repeated release runs on that commit, run 020, on commits
+  as did the top's repeated release run on that commit, run 020, on commits
   37bf031, 6c4f867, 1aa9b0b, 1c1f429 and 4b99bf2, run 021, and on commits
   3ec91e3 and f26923e, run 022). The row is therefore marked as a fault of
   the command, and the macro-pin bench stands in. The other two survivors
@@ -182,10 +182,10 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   top's ports (65 ps after the partition's mean clock arrival at FF, run
   022). The top's own timing of that step has +30.3 ps of hold.
 - Write-back starvation with one partition and sparse input (review case N9)
-  costs one cycle in a few 8-column windows in the partition testbench's
-  sweep with `+gap=35`, which is not among the committed runs. The top's
-  single run checks the rate of a sparse-input job over 78 columns, which
-  meets it.
+  costs one cycle in an 8-column window (513 cycles) in the partition
+  testbench's sweep with `+gap=35`, which is not among the committed runs.
+  The top's single run checks the rate of a sparse-input job over 78
+  columns, which meets it.
 - The idle power check has little room against one fault: with only the six
   partition gates held open, idle power rises to 13.2 % of full load, inside
   the 15 % target, so that check alone would pass such a design (run 021).
