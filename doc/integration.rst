@@ -52,7 +52,8 @@ power grid, which the chip's bumps feed directly.
 The chip must leave M8 and M9 over the engine free of its own wiring, and
 must place VDD bumps on a 50 um lattice centred on the engine, with a VDD
 bump at its centre (201.528, 237.816 um), and VSS bumps on the same lattice
-offset by 25 um in both directions (engine specification, section 8). Static
+offset by 25 um in both directions, each on a 16 um square M9 pad over its
+pair of M9 straps (engine specification, section 8). Static
 drop inside the engine is budgeted at 2.4 % of the supply at full load (0.5 %
 in a partition and 1.9 % in the top), which is the whole 3 % at 1.25 times
 full load. The analysis takes the bumps as ideal supplies, so the drop in the

@@ -33,7 +33,7 @@ Fabric clock ``clk``           714 ps (1.4 GHz)
 Link width                     384 bits, six 64-bit elements a cycle
 Partitions                     6, each a column per 64 cycles
 Macros                         60 (10 per partition)
-Placed cells                   about 336,000
+Placed cells                   about 336,000 (328,887 in run 022)
 2^24-point transform           11,184,811 cycles, batches of 16 or more
 =============================  ==========================================
 
@@ -561,17 +561,18 @@ southern channels and the output link the two northern ones. A 12 um channel
 holds about 330, 250 and 187 tracks on M2, M4 and M6. The broadcast bus runs
 north and south in the spine to all six port edges. The result buses are
 combined in pairs (west and east of one row) and then once more, next to the
-output registers. Partitions route M1 to M6, and the top routes M1 to M7, with
-M7 also over the partitions.
+output registers. Partitions route signals on M2 to M6, and the top on M2 to
+M7, with M7 also over the partitions.
 
 ===============
 8  Power grid
 ===============
 
 VDD bumps lie on a 50 um lattice over the die, and VSS bumps on the same lattice
-offset by 25 um in both directions. The top has one-net M9 and M8 straps, at
-least 3.2 um wide, through each net's bump rows and columns, and M7 straps that
-join the partitions' M6 supply pins and the spine's own grid. Each partition
+offset by 25 um in both directions. The top has one-net M9 and M8 straps in
+pairs of 2 um straps 1.2 um apart, M9 over each net's bump columns and M8 at a
+third of the bump pitch, which puts a pair on every bump row, and M7 straps
+that join the partitions' M6 supply pins and the spine's own grid. Each partition
 has M1 and M2 rails, M5 straps and M6 straps. Its supply pins are the M6 strap
 sections where the top's M7 straps cross, so the partition's own analysis
 includes the drop along M6.
@@ -583,16 +584,18 @@ of the layer's 24 nm minimum width, and where the partition is a black box
 at the next level, the pad stands alone in the layout. Vias beside a macro's
 signal pin move along their strap until their pad is 42 nm from the pin.
 
-Each bump lands on a 16 um square pad on M9, and only bumps whose whole pad
-lies on the die are used. A pad covers 16 um of the pair of M9 straps under
-it, so the drop analysis feeds each net at points 2 um apart along both
-strap sections under each pad (scripts/bump_sources.py writes them from the
-outline). The M9 straps end 2.6 um beyond their net's outermost bump rows,
-and those rows keep only the points within that reach. Chip integration
-lands the bumps on these pads.
+Each bump is taken to land on a 16 um square pad on M9, which chip
+integration adds over the strap pair, and only bumps whose whole pad lies on
+the die are used. A pad covers 16 um of the pair of M9 straps under it, so
+the drop analysis feeds each net at points 2 um apart along both strap
+sections under each pad (scripts/bump_sources.py writes them from the
+outline). The VSS M9 straps end 2.6 um beyond that net's outermost bump rows,
+and those rows keep only the points within that reach. The VDD straps run on
+to the last M8 pair, but the outermost VDD rows are trimmed the same way,
+which leaves a few feed points out of the analysis.
 
-The spine's rows run about 8 um west of its first VDD stack and about 9 um
-east of its last, and those strips are fed along the rails from one side. A
+The spine's rows run about 8 um beyond its outer VDD stacks on each side, and
+those strips are fed along the rails from one side. A
 clock buffer of drive 12 or more there drew the top's worst drop (2.10 % in
 run 016, an estimate like every drop figure, because the macros' power comes
 from their typical-corner Liberty alone), so the layout moves such buffers
@@ -600,8 +603,10 @@ beside the nearest VDD strap inside the spine.
 
 Static drop is held to 3 % at 1.25 times full-load power, shared as 0.5 % in a
 partition and 1.9 % in the top at full load. Full load is a sustained batch on
-all six partitions. For the drop the macros count the power below, and a
-disabled macro counts 0.3 mW.
+all six partitions. The first estimate counted the macros' power below, and
+0.3 mW for a disabled macro. The sign-off's drop analysis counts their
+typical-corner Liberty power under the workload run's activity instead, 48.1 mW
+for one partition in run 022.
 
 ==================  =========  ================  ===========================
 Macro               Enabled    Per partition     Full load, one partition
@@ -613,8 +618,8 @@ fakeregfile_64x64   3 mW       4                 12 mW
 
 The first estimate of full load is about 35 mW of cells and 44 mW of macros for
 each partition and 25 mW in the top, about 0.5 W in all. The kit's measured
-example gave 1.3 % drop at 1.6 W/mm2, which scales to about 2 % at this die's
-density (section 10.4), over the top's share. The top's straps are therefore
+example gave 1.3 % drop at 1.6 W/mm2, which scales to about 2.2 % at this
+die's density (section 10.4), over the top's share. The top's straps are therefore
 about twice as wide as that example's, and the first placed top is checked for
 it.
 
@@ -663,8 +668,10 @@ layout, one hold cell goes from each link input path that the general hold
 repair left with 45 ps of hold or more at the fast corner, since each costs
 the path about 30 ps of setup at the slow corner. A link port register that
 placement leaves more than 10 um west of the spine is moved into the spine's
-west band on the routed layout, and a port register that clocks more than
-20 ps after the mean takes its clock one level up the tree.
+west band on the routed layout. Port registers that clock more than 20 ps
+after the mean then take their clock one level up the tree, latest first, as
+long as no parent net gains more than 100 um of moved wire. In run 022 one of
+37 such registers moved, and the rest stay within 21.4 ps of the mean.
 
 ==========================
 10  Sizes and margins
@@ -685,12 +692,15 @@ fakeregfile_64x64      8.36 x 28 um     4        936 um2
 Total                                            7,959 um2
 =====================  ===============  =======  ============
 
-About 50,000 synthesized cells become about 63,000 placed cells with scan,
-hold, clock-tree and repair cells. At an average of 0.15 um2 that is about
-9,400 um2 of cells. At 62 % the partition then needs
+The first floorplan took the 50,000 cells of section 10.2 as synthesized
+cells and allowed a quarter more for scan, hold, clock-tree and repair cells,
+about 63,000 placed cells. At an average of 0.15 um2 that is about 9,400 um2
+of cells. At 62 % the partition then needs
 (9,400 + 7,959) / 0.62 = 28,000 um2, which 185 x 151 um (27,935 um2) gives.
 The die follows as 2 x 185 + 40 = 410 um wide and 3 x 151 + 4 x 12 = 501 um
-high.
+high. The resize at the first synthesis (section 7.1) replaced that margin
+with the synthesized count, and run 022 places 45,679 cells of 6,844 um2 in a
+partition, at 59.5 %.
 
 10.2  Cell budget
 -----------------
@@ -709,7 +719,10 @@ The top segment (310 ps) covers the port buffer, the root mux, about 340 um of
 M7 trunk with repeaters, the branch to the farthest partition and the
 partition gate. The partition segment (290 ps) covers a tree from the clock pin
 at the north end of the port edge to the farthest macro, about 185 um away.
-With 40 ps of margin the sum is the 640 ps limit.
+With 40 ps of margin the sum is the 640 ps limit. In run 022 at the slow corner
+the clock reaches each partition's first clock buffer 304 to 314 ps after the
+port, of which up to 6.6 ps lies inside the partition, so the top segment is at
+its budget. The partition segment measures 238 ps and the whole tree 555 ps.
 
 10.4  IR drop share
 -------------------
@@ -717,7 +730,8 @@ With 40 ps of margin the sum is the 640 ps limit.
 Static drop scales with power, so 3 % at 1.25 times full load is 3 / 1.25 =
 2.4 % at full load. That is shared as 0.5 % inside a partition and 1.9 % in the
 top, because the drops of the two levels add at a partition's cells. At 0.5 W
-on 0.205 mm2 the die runs at about 2.4 W/mm2.
+on the first floorplan's 0.205 mm2 the die ran at about 2.4 W/mm2, and at
+0.52 W on 0.192 mm2 (run 022) it runs at about 2.7 W/mm2.
 
 10.5  Twiddle write window
 --------------------------
@@ -767,5 +781,7 @@ implements the arithmetic of section 2 bit-exactly at the level of the 192-bit
 sum and the fold, the twiddle generator product by product, the dealer, epochs
 and banks, the link packing and the multi-pass transform. Its unit tests run
 with ``python3 -m unittest discover -s model``. The self-checking testbench
-compares every output column with the model's values, and its runs are listed
+compares every output column with its own golden model, a direct column
+transform in SystemVerilog that checks itself against known answers at the
+start of each run, and its runs are listed
 against the design review findings in the Ornanse-NTT Design Review.

@@ -11,9 +11,10 @@ PITCH = 50.0
 PAD = 16.0
 STRAP_CENTRES = (-1.0, 1.0)
 LAYER = "M9"
-# Feed points along each strap under the pad, 2 um apart. The M9 straps end
-# 2.6 um beyond the outermost bump rows of their net, so the first and last
-# row keep only the points within that reach.
+# Feed points along each strap under the pad, 2 um apart. The VSS M9 straps
+# end 2.6 um beyond that net's outermost bump rows, so the first and last row
+# keep only the points within that reach. VDD's end rows are trimmed the same
+# way, though its straps run further, which leaves a few of its points out.
 ALONG = (-6.0, -4.0, -2.0, 0.0, 2.0, 4.0, 6.0)
 STRAP_REACH = 2.6
 

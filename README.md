@@ -167,8 +167,12 @@ Open, the first and the last listed in `signoff/pending` with their figures:
 - Thin margins, met but not wide, and all estimates (section 1): the
   partition's setup at SS is +4.5 ps (a scan input against its budget, and
   its own flat check reads +0.1 ps on the same budgets), flat setup at SS
-  is +0.7 ps (a link output, `u_link_tx.out_data[158]`), and the top's drop
-  on VDD is 1.838 % against 1.9 % (run 022). The partition's
+  is +0.7 ps (a link output, `u_link_tx.out_data[158]`), the top's drop
+  on VDD is 1.838 % against 1.9 % (run 022), and the top's share of the
+  clock tree is at its 310 ps budget (304 to 314 ps at SS to the partitions'
+  first clock buffers, up to 6.6 ps of which lies inside the partition, from
+  an own flat session on the run 022 netlists that is not part of `make
+  measure`). The partition's
   worst path in func and bist ends on a scan flop's scan input, which those
   modes never select because scan_en is held low, but the timer still
   checks it, since the kit's scan flop models also give that setup check
