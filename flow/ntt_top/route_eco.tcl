@@ -79,9 +79,8 @@ if {$round ni {shift_slow shift_steps port_clocks spine_moves link_trim}} {
 # Placement left the input link's credit register 160 um west of the spine
 # (it drives its port through an inverter and the port buffer, one gate
 # more than placement looks through), where it clocked 48 ps after the mean.
-# The spine's rows start about 8 um west of their first VDD stack and end
-# about 9 um east of their last, so a large clock buffer there is fed along
-# the rails from one side. Clock buffers of drive 12 and up in those strips
+# The spine's rows run about 8 um beyond its outer VDD stacks on each side,
+# so a large clock buffer there is fed along the rails from one side. Clock buffers of drive 12 and up in those strips
 # move beside the nearest VDD strap inside the spine.
 
 proc cell_center {inst} {
