@@ -170,6 +170,19 @@ in 33.6 minutes, beside the release runs:
    real    26m32.671s    (commit ca5d5ff)
    real    33m33.586s    (commit f26923e)
 
+Regular sign-off runs on commit e41182d, after the specification, record and
+comment changes of that day, passed again on the same layouts with the same
+figures: the partition all 28 checks (31.6 minutes, beside CI), the top all
+30, record included (50.1 minutes). CI on a clean checkout of that commit
+passed all 17 steps in 32.0 minutes and rebuilt the same final DEFs.
+
+.. code-block:: text
+
+   SIGNOFF PASS ntt_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ntt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   ci: 17 passed, 0 failed, 0 skipped
+   real    32m1.730s     (commit e41182d)
+
 ``make handoff`` on commit eb82908 collected the views of these layouts. The
 top's Liberty views were written again with its driving cells left out under
 SDC_DRIVERS=0, as the partition's are. They came out byte for byte the same

@@ -11,9 +11,10 @@ about 11.2 million cycles with batches of 16 or more.
 ![Routed top of run 022: six partitions beside the spine](doc/ntt_top_layout.png)
 
 The sign-off command (`signoff run`) on the layouts of run 022 (final DEFs
-unchanged since commit 24d2cd4), run on commit 9a6dbdd, gave SIGNOFF PASS at
-both levels, and every own check passed (`make measure`). CI on a clean
-checkout of commit f26923e rebuilt the same final layouts. The release run (`signoff run --release`, run 022, last on
+unchanged since commit 24d2cd4), run on commit 9a6dbdd and again on commit
+e41182d, gave SIGNOFF PASS at both levels with the same figures, and every
+own check passed (`make measure`). CI on a clean checkout of commit e41182d
+rebuilt the same final layouts. The release run (`signoff run --release`, run 022, last on
 commit f26923e) passes the partition and fails the top on its mutant bar
 only, which `signoff/pending` lists as a fault of the command. The design is
 therefore not signed off for release. The pending list also holds the locked
@@ -245,9 +246,9 @@ It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check, the routed-layout checks and the shift clock check, and
 fails on anything that `signoff/pending` does not list. On a clean checkout
-of commit f26923e with an empty HOME and no other environment than PATH it
-passed all 17 steps in 33.6 minutes beside the release runs (26.5 minutes
-alone on commit ca5d5ff), and rebuilt both levels' final DEF identical to the
+of commit e41182d with an empty HOME and no other environment than PATH it
+passed all 17 steps in 32.0 minutes beside a sign-off run (26.5 minutes alone
+on commit ca5d5ff), and rebuilt both levels' final DEF identical to the
 layouts judged above (run 022). The other make targets and scripts are
 listed below.
 
