@@ -360,8 +360,9 @@ pclk cycle
 CTRL write with a start bit, clk side in reset    Completed at once with PSLVERR.
 rst_n asserted while a CTRL write waits           Completed with PSLVERR once CLK_IN_RESET is seen. If the
                                                   sequencer's answer reaches the pclk side first, the write
-                                                  completes without PSLVERR, whether the start was accepted
-                                                  or rejected, and no job or BIST runs after the reset.
+                                                  completes without PSLVERR if the start was accepted, and
+                                                  with or without it if it was rejected, and no job or BIST
+                                                  runs after the reset.
 presetn asserted during an APB transfer           The requester drops the transfer and starts none while
                                                   presetn is low, as AMBA APB requires. The transfer may or
                                                   may not take effect, and a start that it raised runs to
