@@ -54,9 +54,9 @@ $(MEASURE_LEVELS:%=measure-netlist-%): measure-netlist-%:
 	if [ -z "$$layout" ]; then \
 	    echo "Error: $* has no layout database under $(call level_build,$*)"; exit 1; \
 	fi; \
-	for earlier in $(call level_stages,$*); do \
-	    if [ $$earlier -nt $$layout ]; then \
-	        echo "Error: $$earlier is newer than $$layout, which is therefore stale"; exit 1; \
+	for done_stage in $(call level_stages,$*) $$layout; do \
+	    if ! $(STAMP) --check $${done_stage%.odb}.key; then \
+	        echo "Error: $$done_stage no longer matches its inputs, so $$layout is stale"; exit 1; \
 	    fi; \
 	done; \
 	if [ -f $$stage.v ]; then \
