@@ -148,7 +148,11 @@ with 25 of 30, one drawn mutant proved equivalent and replaced, and the
 same five survivors (0, 1, 6, 24 and 29; control 16 of 20), which
 ``signoff/pending`` lists as a fault of the command. Release runs on commit
 f26923e, which changed only specification text, gave the same results on the
-same layouts (partition 24.9 minutes, top 54.4 minutes, both beside a CI run).
+same layouts (partition 24.9 minutes, top 54.4 minutes, both beside a CI run),
+and so did release runs on commit c7ba9ab, which changed one sentence of the
+interface specification (partition 26.3 minutes, top 61.4 minutes, the
+partition's beside a CI run), with the same five survivors and control 16 of
+20.
 
 .. code-block:: text
 
@@ -182,6 +186,31 @@ passed all 17 steps in 32.0 minutes and rebuilt the same final DEFs.
    SIGNOFF PASS ntt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    ci: 17 passed, 0 failed, 0 skipped
    real    32m1.730s     (commit e41182d)
+
+CI on a clean checkout of commit c7ba9ab passed all 17 steps again in 37.1
+minutes, beside the release runs, and rebuilt the same final DEFs (md5
+adb66150... and 4b7b709...).
+
+Regular sign-off runs on commit c7ba9ab passed again with the same figures:
+the partition all 28 checks (17.3 minutes), the top all 30, record included
+(53.2 minutes).
+
+.. code-block:: text
+
+   SIGNOFF PASS ntt_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ntt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make measure`` on commit c7ba9ab stopped before measuring the top: the
+top's route stage, rerun on commit e41182d with a byte-identical database,
+had left ``5_route.odb`` newer than ``6_final.odb``, which the flow rightly
+did not redo since its key (the inputs' content) was unchanged, and the own
+checks' stale test compared dates. On commit 7e580ec that test compares each
+stage's key with the content of the databases, constraints and scripts it
+names, as the flow decides reruns, and ``make measure`` passed all 11 checks
+with the figures above (9.5 minutes). Bad input: a partition trial folder
+(``MEASURE_BUILD_ntt_part``) whose final-stage key names another digest for
+``5_route.odb`` stops with "no longer matches its inputs, so ... is stale".
+Settings lines of a key (make variables) are not compared.
 
 ``make handoff`` on commit eb82908 collected the views of these layouts. The
 top's Liberty views were written again with its driving cells left out under

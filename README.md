@@ -11,11 +11,11 @@ about 11.2 million cycles with batches of 16 or more.
 ![Routed top of run 022: six partitions beside the spine](doc/ntt_top_layout.png)
 
 The sign-off command (`signoff run`) on the layouts of run 022 (final DEFs
-unchanged since commit 24d2cd4), run on commit 9a6dbdd and again on commit
-e41182d, gave SIGNOFF PASS at both levels with the same figures, and every
-own check passed (`make measure`). CI on a clean checkout of commit e41182d
-rebuilt the same final layouts. The release run (`signoff run --release`, run 022, last on
-commit f26923e) passes the partition and fails the top on its mutant bar
+unchanged since commit 24d2cd4), run on commits 9a6dbdd, e41182d and
+c7ba9ab, gave SIGNOFF PASS at both levels with the same figures, and every
+own check passed (`make measure`, last on commit 7e580ec). CI on a clean
+checkout of commit c7ba9ab rebuilt the same final layouts. The release run (`signoff run --release`, run 022, last on
+commit c7ba9ab) passes the partition and fails the top on its mutant bar
 only, which `signoff/pending` lists as a fault of the command. The design is
 therefore not signed off for release. The pending list also holds the locked
 planned cell counts, which misstate the specification's estimates. RTL freeze
@@ -160,7 +160,7 @@ Open, the first and the last listed in `signoff/pending` with their figures:
   mutants run with `patience = 10` on commit 26a1389 caught 25 of 30 again,
   as did the top's repeated release run on that commit, run 020, on commits
   37bf031, 6c4f867, 1aa9b0b, 1c1f429 and 4b99bf2, run 021, and on commits
-  3ec91e3 and f26923e, run 022). The row is therefore marked as a fault of
+  3ec91e3, f26923e and c7ba9ab, run 022). The row is therefore marked as a fault of
   the command, and the macro-pin bench stands in. The other two survivors
   differ in no state that a legal input reaches at MUL_WIDTH 64: stage two's read start (it waits for its output
   half only after reading group 0) and the ingress lane pair (the fill
@@ -246,8 +246,8 @@ It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check, the routed-layout checks and the shift clock check, and
 fails on anything that `signoff/pending` does not list. On a clean checkout
-of commit e41182d with an empty HOME and no other environment than PATH it
-passed all 17 steps in 32.0 minutes beside a sign-off run (26.5 minutes alone
+of commit c7ba9ab with an empty HOME and no other environment than PATH it
+passed all 17 steps in 37.1 minutes beside a release run (26.5 minutes alone
 on commit ca5d5ff), and rebuilt both levels' final DEF identical to the
 layouts judged above (run 022). The other make targets and scripts are
 listed below.
