@@ -212,6 +212,10 @@ with the figures above (9.5 minutes). Bad input: a partition trial folder
 ``5_route.odb`` stops with "no longer matches its inputs, so ... is stale".
 Settings lines of a key (make variables) are not compared.
 
+CI on a clean checkout of commit d785e2a, which holds that change, passed all
+17 steps in 24.1 minutes with nothing beside it and rebuilt the same final
+DEFs.
+
 ``make handoff`` on commit eb82908 collected the views of these layouts. The
 top's Liberty views were written again with its driving cells left out under
 SDC_DRIVERS=0, as the partition's are. They came out byte for byte the same

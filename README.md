@@ -14,7 +14,7 @@ The sign-off command (`signoff run`) on the layouts of run 022 (final DEFs
 unchanged since commit 24d2cd4), run on commits 9a6dbdd, e41182d and
 c7ba9ab, gave SIGNOFF PASS at both levels with the same figures, and every
 own check passed (`make measure`, last on commit 7e580ec). CI on a clean
-checkout of commit c7ba9ab rebuilt the same final layouts. The release run (`signoff run --release`, run 022, last on
+checkout of commit d785e2a rebuilt the same final layouts. The release run (`signoff run --release`, run 022, last on
 commit c7ba9ab) passes the partition and fails the top on its mutant bar
 only, which `signoff/pending` lists as a fault of the command. The design is
 therefore not signed off for release. The pending list also holds the locked
@@ -246,9 +246,9 @@ It runs the testbench, coverage and mutants at both levels, the layout flow at
 full size through detailed routing, the early constraint checks, the
 placed-layout check, the routed-layout checks and the shift clock check, and
 fails on anything that `signoff/pending` does not list. On a clean checkout
-of commit c7ba9ab with an empty HOME and no other environment than PATH it
-passed all 17 steps in 37.1 minutes beside a release run (26.5 minutes alone
-on commit ca5d5ff), and rebuilt both levels' final DEF identical to the
+of commit d785e2a with an empty HOME and no other environment than PATH it
+passed all 17 steps in 24.1 minutes alone (37.1 minutes beside a release run
+on commit c7ba9ab), and rebuilt both levels' final DEF identical to the
 layouts judged above (run 022). The other make targets and scripts are
 listed below.
 
